@@ -661,6 +661,12 @@ module bfd_cluster (
         .status_high     (status_high)
     );
 
+    // The write sides of both FIFOs take the collector's reset, staged along
+    // the channels to the east end, so that no register there is reset from
+    // the synchronizer at the west end in one cycle. That reset asserts eight
+    // core cycles after the read side's; with the minimum reset pulse of
+    // 10 ns both sides are still in reset together before the read side is
+    // released, and the read side then samples a cleared write pointer.
     bfd_async_fifo #(
         .ADDR_WIDTH  (4),
         .LOW_WIDTH   (128),
@@ -669,7 +675,7 @@ module bfd_cluster (
     ) u_data_fifo (
         .scan_en         (scan_en),
         .write_clk       (core_clk),
-        .write_rst_n     (core_reset_n),
+        .write_rst_n     (channel_reset_n[7]),
         .write_low       (data_write_low),
         .write_push      (data_write_push),
         .write_data_low  (data_low),
@@ -692,7 +698,7 @@ module bfd_cluster (
     ) u_status_fifo (
         .scan_en         (scan_en),
         .write_clk       (core_clk),
-        .write_rst_n     (core_reset_n),
+        .write_rst_n     (channel_reset_n[7]),
         .write_low       (status_push),
         .write_push      (status_push),
         .write_data_low  (status_low),
