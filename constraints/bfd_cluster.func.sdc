@@ -35,18 +35,15 @@ set_false_path -hold -from $resets
 
 # FIFO crossings
 # The write and return pointers are Gray coded into two-flop synchronizers, so only their skew matters. Bound each
-# bit to one core period so that the synchronizers see at most one bit change at a time, and drop hold.
-set pointers_out [get_cells {u_data_fifo.write_gray* u_status_fifo.write_gray*}]
-set pointers_in [get_cells {u_data_fifo.u_write_ptr_sync.stage1* u_status_fifo.u_write_ptr_sync.stage1*}]
-set_max_delay 1000 -ignore_clock_latency -from $pointers_out -to $pointers_in
-set_false_path -hold -from $pointers_out -to $pointers_in
-set returns_out [get_cells {u_data_fifo.return_gray* u_status_fifo.return_gray*}]
-set returns_in [get_cells {u_data_fifo.u_read_ptr_sync.stage1* u_status_fifo.u_read_ptr_sync.stage1*}]
-set_max_delay 1000 -ignore_clock_latency -from $returns_out -to $returns_in
-set_false_path -hold -from $returns_out -to $returns_in
-
-# An entry is read only after its write pointer has passed the synchronizer, two fabric cycles after the write.
-# Bound the entries' path to the output register to one fabric period, and drop hold.
+# bit to one core period so that the synchronizers see at most one bit change at a time, and drop hold. The bounds
+# are set on the synchronizers' data pins, since synthesis merges a Gray bit with the binary count's top bit and
+# the driving register then has the binary name.
+set pointers_in [get_pins {u_data_fifo.u_write_ptr_sync.stage1*/D u_status_fifo.u_write_ptr_sync.stage1*/D}]
+set_max_delay 1000 -ignore_clock_latency -to $pointers_in
+set_false_path -hold -to $pointers_in
+set returns_in [get_pins {u_data_fifo.u_read_ptr_sync.stage1*/D u_status_fifo.u_read_ptr_sync.stage1*/D}]
+set_max_delay 1000 -ignore_clock_latency -to $returns_in
+set_false_path -hold -to $returns_in
 set entries [get_cells {u_data_fifo.entry* u_status_fifo.entry*}]
 set outputs [get_cells {u_data_fifo.read_data* u_status_fifo.read_data*}]
 set_max_delay 1250 -ignore_clock_latency -from $entries -to $outputs

@@ -35,14 +35,12 @@ set_false_path -hold -from $resets
 
 # FIFO crossings
 # The two scan clocks are not aligned, so the FIFO crossings keep their functional bounds and drop hold.
-set pointers_out [get_cells {u_data_fifo.write_gray* u_status_fifo.write_gray*}]
-set pointers_in [get_cells {u_data_fifo.u_write_ptr_sync.stage1* u_status_fifo.u_write_ptr_sync.stage1*}]
-set_max_delay 1000 -ignore_clock_latency -from $pointers_out -to $pointers_in
-set_false_path -hold -from $pointers_out -to $pointers_in
-set returns_out [get_cells {u_data_fifo.return_gray* u_status_fifo.return_gray*}]
-set returns_in [get_cells {u_data_fifo.u_read_ptr_sync.stage1* u_status_fifo.u_read_ptr_sync.stage1*}]
-set_max_delay 1000 -ignore_clock_latency -from $returns_out -to $returns_in
-set_false_path -hold -from $returns_out -to $returns_in
+set pointers_in [get_pins {u_data_fifo.u_write_ptr_sync.stage1*/D u_status_fifo.u_write_ptr_sync.stage1*/D}]
+set_max_delay 1000 -ignore_clock_latency -to $pointers_in
+set_false_path -hold -to $pointers_in
+set returns_in [get_pins {u_data_fifo.u_read_ptr_sync.stage1*/D u_status_fifo.u_read_ptr_sync.stage1*/D}]
+set_max_delay 1000 -ignore_clock_latency -to $returns_in
+set_false_path -hold -to $returns_in
 set entries [get_cells {u_data_fifo.entry* u_status_fifo.entry*}]
 set outputs [get_cells {u_data_fifo.read_data* u_status_fifo.read_data*}]
 set_max_delay 1250 -ignore_clock_latency -from $entries -to $outputs
