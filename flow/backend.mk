@@ -1,9 +1,9 @@
-# DOGWOOD-BFD engine back end: clock tree, routing, final views
+# DOGWOOD-BFD back end: clock trees, routing, final views
 #
-# Included by the Makefile. The stages use the Makefile's stage macro and run on six threads, so that every run of
+# Included by the Makefile. The stages use the Makefile's stage macro and run on eight threads, so that every run of
 # the routers repeats exactly.
 
-BACKEND_OPENROAD := openroad -no_init -no_splash -exit -threads 6
+BACKEND_OPENROAD := openroad -no_init -no_splash -exit -threads 8
 CORNERS_OPEN = flow/corners.tcl flow/settings/$(1)/design.tcl constraints/$(1).flow.sdc constraints/$(1).func.sdc $(KIT)
 
 .PHONY: engine-cts engine-route engine-final engine-timing engine-views engine-backend
@@ -66,3 +66,50 @@ doc/images/bfd_engine_route.png: $(ENGINE)/6_final.odb flow/route_image.tcl
 	mkdir -p $(@D)
 	LEVEL=bfd_engine QT_QPA_PLATFORM=offscreen $(BACKEND_OPENROAD) flow/route_image.tcl > $(ENGINE)/route_image.log 2>&1
 	cp $(ENGINE)/6_final.png $@
+
+# cluster: the clock spine and trees, routing and the final layout, on the routed engine's views
+CLUSTER_VIEWS = $(ENGINE)/bfd_engine.lef $(ENGINE)/bfd_engine_ss.lib $(ENGINE)/bfd_engine_ff.lib
+.PHONY: cluster-cts cluster-route cluster-final cluster-timing cluster-backend
+cluster-cts: $(CLUSTER)/4_cts.odb
+cluster-route: $(CLUSTER)/5_route.odb
+cluster-final: $(CLUSTER)/6_final.gds
+cluster-timing: $(CLUSTER)/6_timing_func_ss.setup.rpt $(CLUSTER)/6_timing_func_ff.setup.rpt \
+    $(CLUSTER)/6_timing_shift_ss.setup.rpt $(CLUSTER)/6_timing_shift_ff.setup.rpt
+cluster-backend: cluster-timing doc/images/bfd_cluster_route.png
+
+$(eval $(call stage,bfd_cluster,4_cts,4_cts.odb,\
+    $(CLUSTER)/3_place.odb flow/cts_cluster.tcl flow/clock.tcl flow/fences.tcl flow/settings/bfd_cluster/floorplan.tcl \
+    flow/settings/bfd_cluster/place.tcl flow/settings/bfd_cluster/cts.tcl $(CLUSTER_VIEWS) \
+    $(call CORNERS_OPEN,bfd_cluster),\
+    $(BACKEND_OPENROAD) flow/cts_cluster.tcl))
+$(eval $(call stage,bfd_cluster,5_grt,5_grt.odb,\
+    $(CLUSTER)/4_cts.odb flow/global_route.tcl flow/fences.tcl flow/settings/bfd_cluster/place.tcl \
+    flow/settings/bfd_cluster/cts.tcl flow/settings/bfd_cluster/route.tcl $(CLUSTER_VIEWS) \
+    $(call CORNERS_OPEN,bfd_cluster),\
+    $(BACKEND_OPENROAD) flow/global_route.tcl))
+$(eval $(call stage,bfd_cluster,5_route,5_route.odb,\
+    $(CLUSTER)/5_grt.odb flow/route.tcl flow/settings/bfd_cluster/design.tcl flow/settings/bfd_cluster/route.tcl,\
+    $(BACKEND_OPENROAD) flow/route.tcl))
+$(eval $(call stage,bfd_cluster,6_final,6_final.gds,\
+    $(CLUSTER)/5_route.odb $(ENGINE)/6_final.gds $(ENGINE)/bfd_engine.lef flow/finish.tcl \
+    flow/settings/bfd_cluster/design.tcl flow/settings/bfd_cluster/route.tcl,\
+    $(BACKEND_OPENROAD) flow/finish.tcl))
+$(CLUSTER)/6_final.odb $(CLUSTER)/6_final.def $(CLUSTER)/6_final.v: $(CLUSTER)/6_final.gds ;
+$(eval $(call stage,bfd_cluster,6_spef,6_final.spef,\
+    $(CLUSTER)/6_final.odb flow/extract.tcl flow/settings/bfd_cluster/design.tcl,\
+    $(BACKEND_OPENROAD) flow/extract.tcl))
+CLUSTER_TIMING_INPUTS = $(CLUSTER)/6_final.odb $(CLUSTER)/6_final.spef flow/timing.tcl constraints/bfd_cluster.$(1).sdc \
+    $(CLUSTER_VIEWS) $(call CORNERS_OPEN,bfd_cluster)
+$(eval $(call stage,bfd_cluster,6_timing_func_ss,6_timing_func_ss.setup.rpt,$(call CLUSTER_TIMING_INPUTS,func),\
+    CORNER=ss MODE=func $(BACKEND_OPENROAD) flow/timing.tcl))
+$(eval $(call stage,bfd_cluster,6_timing_func_ff,6_timing_func_ff.setup.rpt,$(call CLUSTER_TIMING_INPUTS,func),\
+    CORNER=ff MODE=func $(BACKEND_OPENROAD) flow/timing.tcl))
+$(eval $(call stage,bfd_cluster,6_timing_shift_ss,6_timing_shift_ss.setup.rpt,$(call CLUSTER_TIMING_INPUTS,shift),\
+    CORNER=ss MODE=shift $(BACKEND_OPENROAD) flow/timing.tcl))
+$(eval $(call stage,bfd_cluster,6_timing_shift_ff,6_timing_shift_ff.setup.rpt,$(call CLUSTER_TIMING_INPUTS,shift),\
+    CORNER=ff MODE=shift $(BACKEND_OPENROAD) flow/timing.tcl))
+
+doc/images/bfd_cluster_route.png: $(CLUSTER)/6_final.odb flow/route_image.tcl
+	mkdir -p $(@D)
+	LEVEL=bfd_cluster QT_QPA_PLATFORM=offscreen $(BACKEND_OPENROAD) flow/route_image.tcl > $(CLUSTER)/route_image.log 2>&1
+	cp $(CLUSTER)/6_final.png $@

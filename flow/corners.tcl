@@ -22,6 +22,10 @@ foreach corner $corners {
     foreach macro $macros {
         read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
     }
+    # hardened blocks, by their view at this corner
+    foreach name $blocks {
+        read_liberty -corner $corner build/$name/${name}_$corner.lib
+    }
 }
 
 # Read a database with the kit's layer resistance and capacitance.

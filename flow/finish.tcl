@@ -35,9 +35,22 @@ foreach vt {R L SL} {
 foreach macro $macros {
     lappend lefs $platform/lef/$macro.lef
 }
+lappend lefs {*}[lmap lef $block_lefs {file normalize $lef}]
 exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py --template $platform/KLayout/asap7.lyt \
     --output $out/6_final.lyt --lef-files {*}$lefs --reference-dir $out
+
+# KLayout also reads every LEF beside the DEF by default, and the block's own views lie there.
+set file [open $out/6_final.lyt]
+set technology [read $file]
+close $file
+set file [open $out/6_final.lyt w]
+puts -nonewline $file [string map {<lefdef> "<lefdef>\n   <read-lef-with-def>false</read-lef-with-def>"} $technology]
+close $file
 set cell_gds [lmap vt {R L SL} {file join $platform gds asap7sc7p5t_28_${vt}_220121a.gds}]
+# merge each hardened block's own layout
+foreach name $blocks {
+    lappend cell_gds build/$name/6_final.gds
+}
 # The memories have no layout in the kit, so their cells stay empty.
 set ::env(GDS_ALLOW_EMPTY) {fake.*}
 exec klayout -zz -rd design_name=$top -rd in_def=$out/6_final.def -rd in_files=$cell_gds -rd seal_file= \

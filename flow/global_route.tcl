@@ -3,6 +3,7 @@ source flow/corners.tcl
 source flow/settings/$level/place.tcl
 source flow/settings/$level/cts.tcl
 source flow/settings/$level/route.tcl
+source flow/fences.tcl
 load_database 4_cts.odb
 set block [ord::get_db_block]
 set_dont_use $place_dont_use
@@ -33,6 +34,10 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
     repair_timing -hold -hold_margin $hold_margin
     reset_opt_config
     set_dont_use $hold_cells
+    # Let new cells join the fence where they stand, since the fences cover every row.
+    if {[llength [$block getRegions]]} {
+        join_fences
+    }
     detailed_placement
     global_route -end_incremental -congestion_report_file $out/5_grt.congestion.rpt
     estimate_parasitics -global_routing

@@ -3,7 +3,7 @@ set level $::env(LEVEL)
 source flow/settings/$level/design.tcl
 source flow/settings/$level/route.tcl
 set out build/$level
-set_thread_count 6
+set_thread_count 8
 read_db $out/5_grt.odb
 
 # route on the global route's guides

@@ -1,0 +1,19 @@
+# Cluster clock tree settings
+# The spine dominates the clock wiring, and it runs on M7 over the engines.
+set clock_wire_layer M7
+set spine_buffer BUFx16f_ASAP7_75t_L
+set tap_buffer BUFx16f_ASAP7_75t_L
+set branch_buffer BUFx12f_ASAP7_75t_L
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_slew_target 50
+set clock_delay_buffer BUFx4f_ASAP7_75t_L
+set clock_delay_step 17.0
+set balance_passes 8
+set west_units {u_dispatch.* u_core_reset_sync.*}
+set east_units {u_collector.* u_data_fifo.* u_status_fifo.*}
+set setup_margin 20
+set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set slew_margin 20
+set cap_margin 20

@@ -1,0 +1,11 @@
+# Cluster routing settings
+set signal_routing_layers M2-M7
+set clock_routing_layers M2-M7
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set setup_margin 10
+set hold_margin 10
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set slew_margin 20
+set cap_margin 20
+set repair_rounds 1
