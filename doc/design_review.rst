@@ -86,16 +86,21 @@ specification was written.
      - medium
      - The engine's latency goes into its timing view and the tap's channel
        branch is delayed to match.
-     - Flat timing across the hierarchy at both corners and the hold-buffer
-       count at the engine ports, with the clock tree.
+     - Flat timing across the hierarchy at both corners
+       (``scripts/flat_timing.py``, run by ``make signoff``). The cluster's
+       clock tree stage reads the latency from the engine's slow view (384 ps)
+       and delays each branch to it; ``4_cts.taps.rpt`` lists each group's
+       mean arrival against that target.
    * - R10
      - Neither a balanced tree nor a plain spine met hold at the inputs and
        setup on the way back along 1,300 um.
      - medium
      - A spine with one tap per channel, and every signal registered once per
        channel in both directions.
-     - Flat timing and the report of clock arrival at each tap, with the
-       clock tree.
+     - Flat timing, and the report of clock arrival at each tap that the
+       cluster's clock tree stage writes (``4_cts.taps.rpt``). At placement
+       the eight engine clock pins were within 25 ps of each other at SS
+       (586 to 611 ps after the pin).
    * - R11
      - The top's 11,000-cell estimate leaves out about 6,850 flip-flops and
        4,100 muxes.

@@ -50,3 +50,17 @@ output_ns = [0.0, 6.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 against = "mean"
+
+# The status word's bits 21 to 23 and 27 to 31 are reserved and always 0.
+[[allow]]
+what = "constant_output"
+names = ["rs_status[21]", "rs_status[22]", "rs_status[23]", "rs_status[27]", "rs_status[28]", "rs_status[29]",
+    "rs_status[30]", "rs_status[31]"]
+reason = "reserved bits of the engine's status word, driven 0 as the interface specification gives them"
+
+# The engine has no reset synchronizer to bypass; test_mode is carried on its interface so that every level
+# takes the same test controls.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "no reset synchronizer inside the engine, so test mode changes nothing there"
