@@ -57,3 +57,8 @@ routing, placement, the gate-level benches, coverage and mutants passed. The
 figures of that run: 40,703 cells in synthesis, 6,538 um2 of cells,
 349,260 um of wire, 54.8 mW, setup slack 34.0 ps and hold slack 6.0 ps.
 The power and IR figures rest on typical-only SRAM views and are estimates.
+
+With the two ``[[allow]]`` entries and the two pending rows, the second
+whole run (``signoff run signoff/bfd_engine.toml --record``) ended SIGNOFF
+OPEN: 25 checks passed, and only ``clocks`` and ``electrical`` failed, both
+on their pending rows. Its figures stand in ``runs/signoff.csv``.
