@@ -161,6 +161,10 @@ proc drive_port {name net} {
     if {$old ne $net} {
         $bterm disconnect
         $bterm connect $net
+        # Rename the old net if it keeps the port's name, or the written netlist joins it to the port.
+        if {$old ne "NULL" && [$old getName] eq $name} {
+            $old rename "${name}_stitched"
+        }
         remove_dead_net $old
     }
 }
