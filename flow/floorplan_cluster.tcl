@@ -43,6 +43,17 @@ for {set k 0} {$k < $engines} {incr k} {
     [$block findInst u_engine$k] setPlacementStatus FIRM
 }
 
+# Block the lower layers in the margins above and below the engines. The global router otherwise ran the clock
+# spine and the reset wires along the margin on M2, at several times the delay of M6 over the engines.
+foreach inst [lmap k [lsearch -all [lrepeat $engines x] x] {$block findInst u_engine$k}] {
+    set box [$inst getBBox]
+    foreach {y0 y1} [list 0 [$box yMin] [$box yMax] [[$block getDieArea] yMax]] {
+        foreach layer $margin_blocked_layers {
+            odb::dbObstruction_create $block [[$db getTech] findLayer $layer] [$box xMin] $y0 [$box xMax] $y1
+        }
+    }
+}
+
 # report the outline and measure the channels from the placed engines
 puts [format "FLOORPLAN die %.3f x %.3f um (%.1f to 1), core %.3f x %.3f um" $die_width $die_height \
     [expr {$die_width / $die_height}] $core_width $core_height]

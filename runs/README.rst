@@ -5,8 +5,7 @@ Each run that decided something has a record beside this file, named after
 the run. Timing is at the slow corner in the functional mode with ideal
 clocks, on global-route parasitics unless the stage reached says otherwise.
 Overflow is the global router's total. Area is the placed standard-cell area
-without macros and taps. No run has reached detailed routing, so there is no
-DRC count yet.
+without macros and taps. DRC is the detailed router's own count.
 
 ========================== ===================================== ======== ======== ========= ======== ===== ==========
 run                        stage reached                         WNS (ps) TNS (ps) hold (ps) overflow DRC   area (um2)
@@ -24,5 +23,9 @@ cluster-place              global route, earlier pin placement   -149.4   -588,8
 cluster-place              global route, all sources read        -58.5    -185,547 -0.5      0        n/a   5,670
 cluster-place              global route                          2.0      0        -0.5      0        n/a   5,677
 signoff-early              early sign-off on both placed levels  n/a      n/a      n/a       n/a      n/a   n/a
+cluster-place              global route, FIFO reset staged       40.7     0        -3.5      0        n/a   5,665
+engine-route               extracted, SS setup and FF hold       34.0     0        6.0       0        0     6,538
+cluster-cts                clock tree, placement parasitics      -68.9    -78.9    2.7       0        n/a   n/a
+cluster-cts                global route, spine in the margins    -482.2   -123,646 -410.0    0        n/a   n/a
 placement-checks           checks on broken copies, 5 of 5       n/a      n/a      n/a       n/a      n/a   n/a
 ========================== ===================================== ======== ======== ========= ======== ===== ==========

@@ -63,3 +63,12 @@ span. The next worst path has 401 ps of slack.
 
 Hold slack is from ideal clocks, and hold is repaired with the clock tree. Figures
 rest on the placed engine's view, so they are estimates.
+
+With the FIFOs' write sides on channel 7's staged reset, the next placement
+(on the routed engine's views) gave +40.7 ps setup and -3.5 ps hold at global
+route, and the worst setup path became the reset pins' 2 ns bound (+21.7 ps
+at placement)::
+
+   RESULT placement setup WNS 21.7 ps, TNS 0.0 ps, hold WNS -5.2 ps
+   RESULT cells 29085, area 5665 um2, SLVT 0.1%, LVT 51.2%, RVT 48.7%
+   RESULT global route setup WNS 40.7 ps, TNS 0.0 ps, hold WNS -3.5 ps

@@ -8,3 +8,4 @@ set tap_distance 25.0
 set pin_layer M4
 set dispatch_units {u_dispatch.* u_channel0.* u_core_reset_sync.*}
 set collector_units {u_collector.* u_data_fifo.* u_status_fifo.* u_fabric_reset_sync.*}
+set margin_blocked_layers {M2 M3 M4 M5}

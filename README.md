@@ -8,31 +8,38 @@ codewords and configuration on a 256-bit stream, returns the whole corrected
 codeword on a 256-bit stream on the 800 MHz buffer-fabric clock, and sends a
 status word per codeword. The target is ASAP7.
 
-![engine placement](doc/images/bfd_engine_place.png)
+![routed engine](doc/images/bfd_engine_route.png)
 
-The block is **not signed off**. Both levels are synthesized, floorplanned
-and placed at full size, and the engine meets 1.0 ns at the slow corner after
-placement. The cluster's core clock is met or missed at placement by how one
-reset net is buffered, which needs an RTL change. An
-engine was taken through clock tree, routing and GDS once, from the netlist
-before the last RTL change, so that database is superseded. The whole
-sign-off run is still open at both levels.
+The block is **not signed off**. The engine is routed, with its GDS, its
+abstract and a timing view for each corner, and its whole sign-off run is
+open on two items (below and in `signoff/pending`). The cluster is placed
+on the routed engine's views and has its clock spine built, but it is not
+routed yet: the first global route took the spine along the margins on M2
+and put the engine clock pins 835 ps apart (`runs/cluster-cts.rst`), so the
+floorplan now blocks those margins and the cluster is being rebuilt. Its
+whole sign-off run has not been made.
+
+The RTL is frozen at commit 4d0e08a ("Reset the FIFOs' write sides from the
+collector's staged reset"). From there on, an RTL change needs a reason from
+a report, a review or a failing test.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| engine clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 ns | setup +50 to +114 ps over three runs of the same RTL, hold +9 ps at global route | engine placement, `runs/engine-place.rst` |
-| cluster clocks | 1.0 ns core, 1.25 ns fabric | setup between -149 and +2 ps over the last three runs, hold -0.5 ps at global route; the worst path is the reset to the data FIFO | cluster placement, `runs/cluster-place.rst` |
+| engine clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 ns | setup +34.0 ps at SS, hold +6.0 ps at FF, extracted | `runs/engine-route.rst` |
+| engine sign-off | SIGNOFF PASS | open: port-register skew 67.4 ps against 50 ps at SS, one pin's slew 325.7 ps against 320 ps | whole `signoff run`, `runs/engine-route.rst` |
+| engine DRC, LVS, IR drop | clean, 1.5% | DRC and LVS pass, IR passes (estimate: typical-only SRAM views) | whole `signoff run` |
+| cluster clocks | 1.0 ns core, 1.25 ns fabric | setup +40.7 ps and hold -3.5 ps at placement (global route); after the clock spine -68.9 ps setup on the reset pins' bound, and -482 ps at global route with the spine in the margins | `runs/cluster-place.rst`, `runs/cluster-cts.rst` |
 | throughput, 64 lanes | 13,000 MB/s at a mean of at least 4 iterations | 13,288 MB/s at 4.16 iterations | cluster bench `test=workload` |
-| engine size | 52,000 cells at most (twice the plan) | 40,711 synthesized, 40,342 placed | engine placement |
+| engine size | 52,000 cells at most (twice the plan) | 40,703 synthesized | whole `signoff run` |
 | cluster size | 22,000 cells of its own (sign-off allows 1.5 times in synthesis) | 23,441 synthesized | cluster placement, `runs/cluster-place.rst` |
 | engine utilization | 46% | 46.3% at the floorplan (die 159.84 um square) | engine floorplan |
-| channels between engines | 12 um at most | 11.99 um (strip 1,417 x 164 um) | cluster floorplan, `flow/check_targets.tcl` |
-| SLVT share | 25% of cells at most | 0% engine, 1.0% cluster | `flow/check_targets.tcl` |
-| routing layers | engine M1-M5, top to M7 | set in the flow; no routing yet | `flow/check_targets.tcl` |
-| scan | full scan, 8 chains an engine, 9 at the top | stitched at placement: 8 x 762 engine flops, 9 chains at the top | `flow/check_targets.tcl` |
-| IR drop | 1.5% in each level | not run | |
+| outline at 46% engine utilization | joins the limits at RTL freeze | engine 159.84 x 159.84 um; cluster 1,417.01 x 164.16 um (core 1,412.69 x 159.84 um) | floorplans |
+| channels between engines | 12 um at most | 11.99 um | cluster floorplan, `flow/check_targets.tcl` |
+| SLVT share | 25% of cells at most | 0% engine, 0.1% cluster at placement | `flow/check_targets.tcl` |
+| routing layers | engine M1-M5, top to M7 | engine routed on M2-M5 | `flow/check_targets.tcl`, whole `signoff run` |
+| scan | full scan, 8 chains an engine, 9 at the top | 8 chains of 764 or 765 flops an engine (6,114), 9 chains at the top | `flow/check_targets.tcl` |
 
 Figures from the engine's SRAMs rest on typical-only Liberty views and are
 estimates.
@@ -46,12 +53,27 @@ The checks that run on every landing are
 which runs the model's self-test, the sign-off command's function checks
 (design, bench, coverage and mutants) at both levels, the engine's flow
 through global placement with its floorplan and scan targets, and the early
-constraint checks at both levels. `make engine` and `make cluster` build
-each level through placement.
+constraint checks at both levels.
+
+    make signoff
+
+builds both levels from a clean checkout to their final layouts and views,
+runs `signoff run` on the engine and then on the cluster, each into its own
+folder under `build/signoff/`, and then the project's own checks:
+
+| script | checks |
+|---|---|
+| `scripts/four_state.py` | a four-state Icarus simulation of each level's RTL, in which no control output may be unknown after reset |
+| `scripts/scan_shift.py` | shifts a pattern through every scan chain of each level's final netlist |
+| `scripts/flat_timing.py` | times the cluster flat with its eight engines, each netlist with its own parasitics, in each mode at each corner |
+| `flow/check_targets.tcl` | utilization, channel widths, pin edges, macro orientation, SLVT share, routing layers and scan chains on each final database |
+
+The SDC does not limit the slew on clock paths, so no clock-slew script is
+part of it; the sign-off command's own clock-slew check applies.
 
 The project needs these tools on the path: `signoff` (the sign-off command,
-version 1.6), `yosys` with `read_slang`, `openroad`, `verilator` and
-`python3` with NumPy, and the ASAP7 platform in `$FLOW_HOME`.
+version 1.6), `yosys` with `read_slang`, `openroad`, `verilator`, `iverilog`
+and `python3` with NumPy, and the ASAP7 platform in `$FLOW_HOME`.
 
 ## Contents
 
