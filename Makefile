@@ -127,3 +127,4 @@ clean-cluster:
 FORCE:
 include flow/backend.mk
 include flow/check.mk
+include flow/signoff.mk

@@ -1,0 +1,24 @@
+# Sign-off of both levels
+#
+# Builds every level to its final layout and views, runs the sign-off command on the engine and then on the
+# cluster, each into a folder of its own, and then the project's own checks on the final netlists and layouts.
+SIGNOFF_OUT := $(BUILD)/signoff
+
+.PHONY: signoff signoff-engine signoff-cluster signoff-own
+
+signoff: signoff-engine signoff-cluster signoff-own
+	@echo "== sign-off runs and own checks done"
+
+signoff-engine: engine-backend
+	signoff run signoff/bfd_engine.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bfd_engine
+
+signoff-cluster: cluster-backend signoff-engine
+	signoff run signoff/bfd_cluster.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bfd_cluster
+
+# the project's own checks: four-state simulation, scan shift and the floorplan targets
+signoff-own: engine-backend cluster-backend
+	python3 scripts/four_state.py
+	python3 scripts/scan_shift.py --level bfd_engine
+	python3 scripts/scan_shift.py --level bfd_cluster
+	LEVEL=bfd_engine DATABASE=6_final.odb $(OPENROAD) flow/check_targets.tcl
+	LEVEL=bfd_cluster DATABASE=6_final.odb $(OPENROAD) flow/check_targets.tcl

@@ -65,7 +65,7 @@ folder under `build/signoff/`, and then the project's own checks:
 |---|---|
 | `scripts/four_state.py` | a four-state Icarus simulation of each level's RTL, in which no control output may be unknown after reset |
 | `scripts/scan_shift.py` | shifts a pattern through every scan chain of each level's final netlist |
-| `scripts/flat_timing.py` | times the cluster flat with its eight engines, each netlist with its own parasitics, in each mode at each corner |
+| `scripts/flat_timing.py` | times the cluster flat with its eight engines, each netlist with its own parasitics, in each mode at each corner; not yet part of `make signoff`, since no routed cluster exists to run it on |
 | `flow/check_targets.tcl` | utilization, channel widths, pin edges, macro orientation, SLVT share, routing layers and scan chains on each final database |
 
 The SDC does not limit the slew on clock paths, so no clock-slew script is
