@@ -122,20 +122,23 @@ def summarize(name, mode, corner, lines, returncode, timed_out, seconds, log_pat
         elif line.startswith("Error"):
             problems.append(line)
     if timed_out:
-        problems.append("timed out")
+        problems.append(f"timed out after {seconds:.0f} s")
     elif returncode not in (0, 10):
         problems.append(f"sta exited with {returncode}")
-    if "setup_wns" not in session:
-        problems.append("no RESULT line")
-    if "unclocked" not in session:
-        problems.append("no CLOCKING line")
-    if len(session["crossing"]) != ENGINES:
-        problems.append(f"{len(session['crossing'])} of {ENGINES} CROSSING lines")
-    if len(session["worst"]) != 4:
-        problems.append(f"{len(session['worst'])} of 4 WORST CROSSING lines")
-    expected = {0: "PASS", 10: "FAIL"}.get(returncode)
-    if session.get("finish") != expected:
-        problems.append(f"FINISH {session.get('finish', 'missing')} with exit status {returncode}")
+
+    # A session that stopped on its own error needs no list of the lines it never printed.
+    if not problems:
+        if "setup_wns" not in session:
+            problems.append("no RESULT line")
+        if "unclocked" not in session:
+            problems.append("no CLOCKING line")
+        if len(session["crossing"]) != ENGINES:
+            problems.append(f"{len(session['crossing'])} of {ENGINES} CROSSING lines")
+        if len(session["worst"]) != 4:
+            problems.append(f"{len(session['worst'])} of 4 WORST CROSSING lines")
+        expected = {0: "PASS", 10: "FAIL"}.get(returncode)
+        if session.get("finish") != expected:
+            problems.append(f"FINISH {session.get('finish', 'missing')} with exit status {returncode}")
     if problems:
         session["status"] = "ERROR"
         session["problems"] = problems
@@ -151,20 +154,20 @@ def worst_crossing(session, index):
 
 
 def report(sessions, out):
-    header = (f"{'mode':<6}{'corner':<7}{'setup WNS':>10}{'setup TNS':>12}{'hold WNS':>10}{'hold TNS':>12}"
+    header = (f"{'mode':<6}{'corner':<7}{'setup WNS':>10}{'setup TNS':>14}{'hold WNS':>10}{'hold TNS':>14}"
               f"{'in setup':>10}{'in hold':>9}{'out setup':>10}{'out hold':>9}  {'top SPEF':<10}{'no clock':>9}"
               f"{'time':>6}  status")
     rows = [header, "-" * len(header)]
     for session in sessions:
         mode, corner = session["name"].split()
         if "setup_wns" in session and len(session["crossing"]) == ENGINES:
-            figures = (f"{session['setup_wns']:>10.1f}{session['setup_tns']:>12.1f}{session['hold_wns']:>10.1f}"
-                       f"{session['hold_tns']:>12.1f}" + "".join(
+            figures = (f"{session['setup_wns']:>10.1f}{session['setup_tns']:>14.1f}{session['hold_wns']:>10.1f}"
+                       f"{session['hold_tns']:>14.1f}" + "".join(
                            f"{worst_crossing(session, index):>{width}.1f}"
                            for index, width in ((0, 10), (1, 9), (2, 10), (3, 9)))
                        + f"  {session['top_parasitics']:<10}{session.get('unclocked', '-'):>9}")
         else:
-            figures = f"{'':>82}  {'':<10}{'':>9}"
+            figures = f"{'':>86}  {'':<10}{'':>9}"
         rows.append(f"{mode:<6}{corner:<7}{figures}{session['seconds']:>5.0f}s  {session['status']}")
     rows.append("")
     rows.append("Slacks in ps. The in and out columns give the worst path across an engine port, over all eight "
@@ -194,7 +197,8 @@ def main():
     os.makedirs(arguments.out, exist_ok=True)
     pairs = [(mode, corner) for mode in arguments.modes.split(",") for corner in arguments.corners.split(",")]
     threads = arguments.threads // arguments.jobs
-    say(f"flat timing: {len(pairs)} sessions, {arguments.jobs} at a time with {threads} threads each")
+    say(f"flat timing: {len(pairs)} session{'s' if len(pairs) > 1 else ''}, {arguments.jobs} at a time with "
+        f"{threads} threads each")
     if arguments.allow_missing_parasitics:
         say("WARNING missing parasitics are allowed, so the figures may not be sign-off figures")
     if arguments.tighten:
