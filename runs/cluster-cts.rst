@@ -36,3 +36,9 @@ chains 0 to 7 shorted at the collector: the stitching left the old net
 named after each ``scan_out`` port, and the written netlist joined it to the
 port. The stitching now renames that net, and the cluster is rebuilt from
 its scan stage with both changes.
+
+The rebuild with the margins blocked (``make cluster-backend``, same clock
+tree figures as above) routed globally with no overflow and gave -652.1 ps
+setup (TNS -4,233.7 ps, so few endpoints) and -72.3 ps hold before repair,
+against -482.2 ps and -410.0 ps with the spine in the margins. Its repair
+round was running at the stop.
