@@ -86,7 +86,7 @@ $(eval $(call stage,bfd_cluster,1_synth,1_synth.v,\
     $(call sources,bfd_cluster) designs/bfd_cluster.json flow/synth.tcl $(call SETTINGS,bfd_cluster,synth) $(KIT),\
     SOURCES="$(call sources,bfd_cluster)" $(YOSYS) -c flow/synth.tcl))
 $(eval $(call stage,bfd_cluster,2_floorplan,2_floorplan.odb,\
-    $(CLUSTER)/1_synth.v $(ENGINE)/bfd_engine.lef $(ENGINE)/bfd_engine_ss.lib flow/floorplan_cluster.tcl \
+    $(CLUSTER)/1_synth.v $(ENGINE)/bfd_engine_grt.lef $(ENGINE)/bfd_engine_grt_ss.lib flow/floorplan_cluster.tcl \
     $(call SETTINGS,bfd_cluster,floorplan) $(call OPEN,bfd_cluster),\
     $(OPENROAD) flow/floorplan_cluster.tcl))
 $(eval $(call stage,bfd_cluster,2_pdn,2_pdn.odb,\

@@ -1,17 +1,34 @@
-# Final block views
-# CORNER names the corner of the timing model, one in a session.
+# Block views: the abstract and one timing model a corner
+# CORNER names the corner of the timing model, one in a session. VIEW_STAGE=grt writes early views from the global
+# route before its repairs (5_groute.odb: bfd_engine_grt.lef, bfd_engine_grt_CORNER.lib), on which the cluster is
+# placed, its trees built and routed while the engine is repaired and routed in detail; the default writes the
+# final views from the routed, extracted layout.
 source flow/corners.tcl
 set corner $::env(CORNER)
+set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "final"}]
 set views_without_clock_driver 1
-load_database 6_final.odb
-read_spef $out/6_final.spef
+if {$stage eq "grt"} {
+    load_database 5_groute.odb
+    set suffix _grt
+} elseif {$stage eq "final"} {
+    load_database 6_final.odb
+    read_spef $out/6_final.spef
+    set suffix ""
+} else {
+    error "unknown view stage $stage"
+}
 set ::clock_tree_built 1
 read_constraints constraints/$level.flow.sdc
+if {$stage eq "grt"} {
+    # parasitics from the global route's guides, which the database holds
+    estimate_parasitics -global_routing
+}
 
 # Write the timing model with both test controls free, so that it holds the shift paths too.
-write_timing_model -library_name ${top}_$corner -cell_name $top $out/${top}_$corner.lib
+write_timing_model -library_name ${top}${suffix}_$corner -cell_name $top $out/${top}${suffix}_$corner.lib
 
-# The abstract does not depend on the corner, so the slow corner's session writes it.
+# The abstract does not depend on the corner, so the slow corner's session writes it. Each layer that the block
+# uses is blocked whole but for its pins.
 if {$corner eq "ss"} {
-    write_abstract_lef -bloat_occupied_layers $out/$top.lef
+    write_abstract_lef -bloat_occupied_layers $out/$top$suffix.lef
 }

@@ -29,8 +29,21 @@ $(eval $(call stage,bfd_engine,5_grt,5_grt.odb,\
     flow/settings/bfd_engine/route.tcl $(call CORNERS_OPEN,bfd_engine),\
     $(BACKEND_OPENROAD) flow/global_route.tcl))
 $(eval $(call stage,bfd_engine,5_route,5_route.odb,\
-    $(ENGINE)/5_grt.odb flow/route.tcl flow/settings/bfd_engine/design.tcl flow/settings/bfd_engine/route.tcl,\
+    $(ENGINE)/5_grt.odb flow/route.tcl flow/droute.tcl flow/settings/bfd_engine/design.tcl flow/settings/bfd_engine/route.tcl,\
     $(BACKEND_OPENROAD) flow/route.tcl))
+
+# The global route alone, before its repairs, and early views from it, one corner a session, on which the cluster is
+# built while the engine is repaired and routed in detail
+$(eval $(call stage,bfd_engine,5_groute,5_groute.odb,\
+    $(ENGINE)/4_cts.odb flow/global_route.tcl flow/settings/bfd_engine/place.tcl flow/settings/bfd_engine/cts.tcl \
+    flow/settings/bfd_engine/route.tcl $(call CORNERS_OPEN,bfd_engine),\
+    GRT_STEP=route $(BACKEND_OPENROAD) flow/global_route.tcl))
+EARLY_VIEW_INPUTS = $(ENGINE)/5_groute.odb flow/abstract.tcl $(call CORNERS_OPEN,bfd_engine)
+$(eval $(call stage,bfd_engine,5_views_ss,bfd_engine_grt_ss.lib,$(EARLY_VIEW_INPUTS),\
+    VIEW_STAGE=grt CORNER=ss $(BACKEND_OPENROAD) flow/abstract.tcl))
+$(eval $(call stage,bfd_engine,5_views_ff,bfd_engine_grt_ff.lib,$(EARLY_VIEW_INPUTS),\
+    VIEW_STAGE=grt CORNER=ff $(BACKEND_OPENROAD) flow/abstract.tcl))
+$(ENGINE)/bfd_engine_grt.lef: $(ENGINE)/bfd_engine_grt_ss.lib ;
 
 # ECO on the routed database: faster threshold flavours for the drivers of slew and capacitance violators
 $(eval $(call stage,bfd_engine,5_eco,5_eco.odb,\
@@ -73,8 +86,22 @@ doc/images/bfd_engine_route.png: $(ENGINE)/6_final.odb flow/route_image.tcl
 	LEVEL=bfd_engine QT_QPA_PLATFORM=offscreen $(BACKEND_OPENROAD) flow/route_image.tcl > $(ENGINE)/route_image.log 2>&1
 	cp $(ENGINE)/6_final.png $@
 
-# cluster: the clock spine and trees, routing and the final layout, on the routed engine's views
-CLUSTER_VIEWS = $(ENGINE)/bfd_engine.lef $(ENGINE)/bfd_engine_ss.lib $(ENGINE)/bfd_engine_ff.lib
+$(ENGINE)/bfd_engine.lef: $(ENGINE)/bfd_engine_ss.lib ;
+
+# The cluster's placement, trees and routing stand on the engine's early views, so the routed engine's abstract
+# must equal the early one from the MACRO statement on (the pins and blocked layers); this stops the flow where
+# they differ, and the cluster must then be built again on the routed views.
+$(ENGINE)/views_match.txt: $(ENGINE)/bfd_engine_grt.lef $(ENGINE)/bfd_engine.lef
+	diff <(sed -n '/^MACRO/,$$p' $(ENGINE)/bfd_engine_grt.lef) <(sed -n '/^MACRO/,$$p' $(ENGINE)/bfd_engine.lef) > $@.new \
+	    || { head -20 $@.new; echo "the engine's early and routed abstracts differ"; exit 1; }
+	grep -q '^MACRO' $(ENGINE)/bfd_engine.lef || { echo "no MACRO in the routed abstract"; exit 1; }
+	echo "abstracts match from MACRO on" > $@; rm -f $@.new
+
+# cluster: the clock spine and trees and routing on the engine's early views; the ECO, final layout and timing on
+# its routed views
+EARLY_VIEWS = $(ENGINE)/bfd_engine_grt.lef $(ENGINE)/bfd_engine_grt_ss.lib $(ENGINE)/bfd_engine_grt_ff.lib
+CLUSTER_VIEWS = $(ENGINE)/bfd_engine.lef $(ENGINE)/bfd_engine_ss.lib $(ENGINE)/bfd_engine_ff.lib \
+    $(ENGINE)/views_match.txt
 .PHONY: cluster-cts cluster-route cluster-final cluster-timing cluster-backend
 cluster-cts: $(CLUSTER)/4_cts.odb
 cluster-route: $(CLUSTER)/5_route.odb
@@ -85,31 +112,31 @@ cluster-backend: cluster-timing doc/images/bfd_cluster_route.png
 
 $(eval $(call stage,bfd_cluster,4_cts,4_cts.odb,\
     $(CLUSTER)/3_place.odb flow/cts_cluster.tcl flow/clock.tcl flow/fences.tcl flow/settings/bfd_cluster/floorplan.tcl \
-    flow/settings/bfd_cluster/place.tcl flow/settings/bfd_cluster/cts.tcl $(CLUSTER_VIEWS) \
+    flow/settings/bfd_cluster/place.tcl flow/settings/bfd_cluster/cts.tcl $(EARLY_VIEWS) \
     $(call CORNERS_OPEN,bfd_cluster),\
     $(BACKEND_OPENROAD) flow/cts_cluster.tcl))
 $(eval $(call stage,bfd_cluster,5_grt,5_grt.odb,\
     $(CLUSTER)/4_cts.odb flow/global_route.tcl flow/fences.tcl flow/settings/bfd_cluster/place.tcl \
-    flow/settings/bfd_cluster/cts.tcl flow/settings/bfd_cluster/route.tcl $(CLUSTER_VIEWS) \
+    flow/settings/bfd_cluster/cts.tcl flow/settings/bfd_cluster/route.tcl $(EARLY_VIEWS) \
     $(call CORNERS_OPEN,bfd_cluster),\
     $(BACKEND_OPENROAD) flow/global_route.tcl))
 $(eval $(call stage,bfd_cluster,5_route,5_route.odb,\
-    $(CLUSTER)/5_grt.odb flow/route.tcl flow/settings/bfd_cluster/design.tcl flow/settings/bfd_cluster/route.tcl,\
+    $(CLUSTER)/5_grt.odb flow/route.tcl flow/droute.tcl flow/settings/bfd_cluster/design.tcl flow/settings/bfd_cluster/route.tcl,\
     $(BACKEND_OPENROAD) flow/route.tcl))
 $(eval $(call stage,bfd_cluster,5_eco,5_eco.odb,\
     $(CLUSTER)/5_route.odb flow/eco.tcl flow/extract.tcl constraints/bfd_cluster.func.sdc $(CLUSTER_VIEWS) \
     $(call CORNERS_OPEN,bfd_cluster),\
-    $(BACKEND_OPENROAD) flow/eco.tcl))
+    BLOCK_VIEW=final $(BACKEND_OPENROAD) flow/eco.tcl))
 # Hold ECO: hold cells in front of the endpoints under the margin at the fast corner, and those nets routed again
 $(eval $(call stage,bfd_cluster,5_hold,5_hold.odb,\
-    $(CLUSTER)/5_eco.odb flow/eco_hold.tcl flow/extract.tcl flow/fences.tcl flow/settings/bfd_cluster/place.tcl \
+    $(CLUSTER)/5_eco.odb flow/eco_hold.tcl flow/droute.tcl flow/extract.tcl flow/fences.tcl flow/settings/bfd_cluster/place.tcl \
     flow/settings/bfd_cluster/cts.tcl flow/settings/bfd_cluster/route.tcl flow/settings/bfd_cluster/eco.tcl \
     $(CLUSTER_VIEWS) $(call CORNERS_OPEN,bfd_cluster),\
-    $(BACKEND_OPENROAD) flow/eco_hold.tcl))
+    BLOCK_VIEW=final $(BACKEND_OPENROAD) flow/eco_hold.tcl))
 $(eval $(call stage,bfd_cluster,6_final,6_final.gds,\
     $(CLUSTER)/5_hold.odb $(ENGINE)/6_final.gds $(ENGINE)/bfd_engine.lef flow/finish.tcl \
     flow/settings/bfd_cluster/design.tcl flow/settings/bfd_cluster/route.tcl,\
-    FINISH_DATABASE=5_hold.odb $(BACKEND_OPENROAD) flow/finish.tcl))
+    BLOCK_VIEW=final FINISH_DATABASE=5_hold.odb $(BACKEND_OPENROAD) flow/finish.tcl))
 $(CLUSTER)/6_final.odb $(CLUSTER)/6_final.def $(CLUSTER)/6_final.v: $(CLUSTER)/6_final.gds ;
 $(eval $(call stage,bfd_cluster,6_spef,6_final.spef,\
     $(CLUSTER)/6_final.odb flow/extract.tcl flow/settings/bfd_cluster/design.tcl,\
@@ -117,15 +144,15 @@ $(eval $(call stage,bfd_cluster,6_spef,6_final.spef,\
 CLUSTER_TIMING_INPUTS = $(CLUSTER)/6_final.odb $(CLUSTER)/6_final.spef flow/timing.tcl constraints/bfd_cluster.$(1).sdc \
     $(CLUSTER_VIEWS) $(call CORNERS_OPEN,bfd_cluster)
 $(eval $(call stage,bfd_cluster,6_timing_func_ss,6_timing_func_ss.setup.rpt,$(call CLUSTER_TIMING_INPUTS,func),\
-    CORNER=ss MODE=func $(BACKEND_OPENROAD) flow/timing.tcl))
+    BLOCK_VIEW=final CORNER=ss MODE=func $(BACKEND_OPENROAD) flow/timing.tcl))
 $(eval $(call stage,bfd_cluster,6_timing_func_ff,6_timing_func_ff.setup.rpt,$(call CLUSTER_TIMING_INPUTS,func),\
-    CORNER=ff MODE=func $(BACKEND_OPENROAD) flow/timing.tcl))
+    BLOCK_VIEW=final CORNER=ff MODE=func $(BACKEND_OPENROAD) flow/timing.tcl))
 $(eval $(call stage,bfd_cluster,6_timing_shift_ss,6_timing_shift_ss.setup.rpt,$(call CLUSTER_TIMING_INPUTS,shift),\
-    CORNER=ss MODE=shift $(BACKEND_OPENROAD) flow/timing.tcl))
+    BLOCK_VIEW=final CORNER=ss MODE=shift $(BACKEND_OPENROAD) flow/timing.tcl))
 $(eval $(call stage,bfd_cluster,6_timing_shift_ff,6_timing_shift_ff.setup.rpt,$(call CLUSTER_TIMING_INPUTS,shift),\
-    CORNER=ff MODE=shift $(BACKEND_OPENROAD) flow/timing.tcl))
+    BLOCK_VIEW=final CORNER=ff MODE=shift $(BACKEND_OPENROAD) flow/timing.tcl))
 
 doc/images/bfd_cluster_route.png: $(CLUSTER)/6_final.odb flow/route_image.tcl
 	mkdir -p $(@D)
-	LEVEL=bfd_cluster QT_QPA_PLATFORM=offscreen $(BACKEND_OPENROAD) flow/route_image.tcl > $(CLUSTER)/route_image.log 2>&1
+	LEVEL=bfd_cluster BLOCK_VIEW=final QT_QPA_PLATFORM=offscreen $(BACKEND_OPENROAD) flow/route_image.tcl > $(CLUSTER)/route_image.log 2>&1
 	cp $(CLUSTER)/6_final.png $@

@@ -8,6 +8,9 @@ set_thread_count 6
 # read the slow and fast corners, or the one that CORNER names
 # The kit's Liberty has output timing groups that OpenSTA ignores.
 suppress_message STA 1212
+if {![info exists ::view_suffix]} {
+    set ::view_suffix ""
+}
 set corners [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : {ss ff}}]
 define_corners {*}$corners
 foreach corner $corners {
@@ -22,9 +25,9 @@ foreach corner $corners {
     foreach macro $macros {
         read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
     }
-    # hardened blocks, by their view at this corner
+    # hardened blocks, by their view at this corner (of the stage that the level's settings name)
     foreach name $blocks {
-        read_liberty -corner $corner build/$name/${name}_$corner.lib
+        read_liberty -corner $corner build/$name/${name}${::view_suffix}_$corner.lib
     }
 }
 

@@ -2,6 +2,7 @@
 source flow/corners.tcl
 source flow/settings/$level/place.tcl
 source flow/settings/$level/cts.tcl
+source flow/droute.tcl
 source flow/settings/$level/route.tcl
 source flow/settings/$level/eco.tcl
 source flow/fences.tcl
@@ -109,7 +110,7 @@ set endpoints [hold_endpoints $eco_hold_margin]
 puts "RESULT hold ECO: $swapped cells given a slower flavour, [llength $endpoints] endpoints still under the margin"
 if {![llength $endpoints]} {
     write_db $out/5_hold.odb
-    return
+    exit
 }
 
 # Lock every placed cell, so that only the new hold buffers move in legalization.
@@ -201,13 +202,6 @@ global_connect
 check_placement -verbose
 puts "RESULT hold ECO: [llength $added] cells added, [expr {[llength [$block getInsts]] - $cells_before}] in all, $rerouted nets rerouted"
 
-set_thread_count $route_threads
 set_routing_layers -signal $signal_routing_layers -clock $clock_routing_layers
-detailed_route -output_drc $out/5_hold.drc.rpt -verbose 1
-set violations [detailed_route_num_drvs]
-puts "RESULT hold ECO detailed route: $violations violations"
-if {$violations} {
-    write_db $out/5_hold.failed.odb
-    error "the hold ECO's detailed route left $violations violations"
-}
+route_in_detail 5_hold $route_eco_end_iteration
 write_db $out/5_hold.odb

@@ -27,6 +27,13 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $out/5_grt.unrepaired.hold.rpt
 write_db $out/5_grt.unrepaired.odb
 
+# GRT_STEP=route ends here with the routed, unrepaired database (5_groute.odb), from which the engine's early views
+# are written. The repairs below are slow, since each new buffer's net is legalized and routed again at once.
+if {[info exists ::env(GRT_STEP)] && $::env(GRT_STEP) eq "route"} {
+    write_db $out/5_groute.odb
+    exit
+}
+
 # Repair what the routed wires break, and route the changed nets again. A second round repairs the nets that the
 # first one rerouted around the macros.
 set cells_before [llength [$block getInsts]]

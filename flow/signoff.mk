@@ -23,4 +23,4 @@ signoff-own: engine-backend cluster-backend
 	python3 scripts/scan_shift.py --level bfd_engine
 	python3 scripts/scan_shift.py --level bfd_cluster
 	LEVEL=bfd_engine DATABASE=6_final.odb $(OPENROAD) flow/check_targets.tcl
-	LEVEL=bfd_cluster DATABASE=6_final.odb $(OPENROAD) flow/check_targets.tcl
+	LEVEL=bfd_cluster BLOCK_VIEW=final DATABASE=6_final.odb $(OPENROAD) flow/check_targets.tcl
