@@ -35,10 +35,23 @@ if {[info exists ::env(GRT_STEP)] && $::env(GRT_STEP) eq "route"} {
 }
 
 # Repair what the routed wires break, and route the changed nets again. A second round repairs the nets that the
-# first one rerouted around the macros.
+# first one rerouted around the macros. The repairs read the global route's parasitics from a SPEF written from
+# them, and estimate each net that they change from its placement: with the global route's own parasitics, every
+# new buffer had its cells legalized across the whole block and its nets routed again at once, and the engine's
+# first round had added 290 cells in 50 minutes. The changed cells are legalized and their nets routed at the end
+# of each round.
+proc repair_parasitics {name} {
+    # the estimator writes NAME_CORNER.spef for each corner
+    estimate_parasitics -global_routing -spef_file $name.spef
+    estimate_parasitics -placement
+    foreach corner $::corners {
+        read_spef -corner $corner ${name}_$corner.spef
+    }
+}
 set cells_before [llength [$block getInsts]]
 for {set round 1} {$round <= $repair_rounds} {incr round} {
     global_route -start_incremental
+    repair_parasitics $out/5_grt.repair
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     repair_timing -setup -setup_margin $setup_margin
     unset_dont_use $hold_cells
@@ -54,6 +67,17 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
     global_route -end_incremental -congestion_report_file $out/5_grt.congestion.rpt
     estimate_parasitics -global_routing
 }
+# The nets that the global route takes much further than their placement estimate (round the macros) are still over
+# the slew limit after those rounds. A last repair_design runs on the global route's own parasitics, which route each
+# new buffer's nets at once: slow for each buffer, but these are few.
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+if {[llength [$block getRegions]]} {
+    join_fences
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/5_grt.congestion.rpt
+estimate_parasitics -global_routing
 global_connect
 check_placement -verbose
 write_db $out/5_grt.odb
