@@ -28,9 +28,8 @@ if {$stage eq "grt"} {
 write_timing_model -library_name ${top}${suffix}_$corner -cell_name $top $out/${top}${suffix}_$corner.lib
 
 # The abstract does not depend on the corner, so the slow corner's session writes it. Each layer that the block
-# uses is blocked whole, less a clearance of one track pitch round each signal pin: the writer's obstruction covers
-# the pins themselves, so that the level above could reach them only through it.
+# uses is blocked whole. The obstruction covers the block's own pins too; a clearance cut round each pin left the
+# cluster's router no access point on the engine's clock pin (DRT-0073), so it is not cut.
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $out/$top$suffix.lef
-    puts [exec python3 flow/lef_clearance.py $out/$top$suffix.lef $platform/lef/asap7_tech_1x_201209.lef]
 }

@@ -38,7 +38,7 @@ $(eval $(call stage,bfd_engine,5_groute,5_groute.odb,\
     $(ENGINE)/4_cts.odb flow/global_route.tcl flow/settings/bfd_engine/place.tcl flow/settings/bfd_engine/cts.tcl \
     flow/settings/bfd_engine/route.tcl $(call CORNERS_OPEN,bfd_engine),\
     GRT_STEP=route $(BACKEND_OPENROAD) flow/global_route.tcl))
-EARLY_VIEW_INPUTS = $(ENGINE)/5_groute.odb flow/abstract.tcl flow/lef_clearance.py $(call CORNERS_OPEN,bfd_engine)
+EARLY_VIEW_INPUTS = $(ENGINE)/5_groute.odb flow/abstract.tcl $(call CORNERS_OPEN,bfd_engine)
 $(eval $(call stage,bfd_engine,5_views_ss,bfd_engine_grt_ss.lib,$(EARLY_VIEW_INPUTS),\
     VIEW_STAGE=grt CORNER=ss $(BACKEND_OPENROAD) flow/abstract.tcl))
 $(eval $(call stage,bfd_engine,5_views_ff,bfd_engine_grt_ff.lib,$(EARLY_VIEW_INPUTS),\
@@ -74,7 +74,7 @@ $(eval $(call stage,bfd_engine,6_timing_shift_ff,6_timing_shift_ff.setup.rpt,$(c
     CORNER=ff MODE=shift $(BACKEND_OPENROAD) flow/timing.tcl))
 
 # Write the abstract and one timing model a corner. The slow corner's session writes the abstract too.
-VIEW_INPUTS = $(ENGINE)/6_final.odb $(ENGINE)/6_final.spef flow/abstract.tcl flow/lef_clearance.py $(call CORNERS_OPEN,bfd_engine)
+VIEW_INPUTS = $(ENGINE)/6_final.odb $(ENGINE)/6_final.spef flow/abstract.tcl $(call CORNERS_OPEN,bfd_engine)
 $(eval $(call stage,bfd_engine,6_views_ss,bfd_engine_ss.lib,$(VIEW_INPUTS),\
     CORNER=ss $(BACKEND_OPENROAD) flow/abstract.tcl))
 $(eval $(call stage,bfd_engine,6_views_ff,bfd_engine_ff.lib,$(VIEW_INPUTS),\

@@ -17,10 +17,11 @@ set repair_rounds 1
 # else runs beside it, so the router gets twelve threads here. The result repeats at that count.
 set route_threads 12
 # Detailed routing on twelve threads did not converge at the cluster: after 18 iterations and four and a half hours
-# 261 violations stood, on M2 to M4 and their cuts. The router therefore ends after six iterations (1,189 violations
-# on that run), writes its markers after each, and the database is kept with what is left, which sign-off reports.
-# An ECO's incremental route ends after two iterations, since later ones work on the markers of the whole layout.
-set route_end_iteration 6
-set route_eco_end_iteration 2
+# 261 violations stood, on M2 to M4 and their cuts. For a first complete pass to sign-off the router ends after two
+# iterations (7,410 violations after the second on that run, about an hour), writes its markers after each, and the
+# database is kept with what is left, which sign-off reports. An ECO's incremental route ends after its first
+# iteration, since later ones work on the markers of the whole layout.
+set route_end_iteration 2
+set route_eco_end_iteration 1
 set route_marker_step 1
 set route_keep_violations 1
