@@ -1,5 +1,8 @@
 include = "signoff/bfd_cluster.limits.toml"
 design = "designs/bfd_cluster.json"
+# The cluster holds eight engines flat in its GDS, about 220,000 cells and 48 SRAMs: each tool gets four times its
+# usual time-out.
+patience = 4
 
 [files]
 synth = "build/bfd_cluster/1_synth.v"
