@@ -38,4 +38,7 @@ cluster-route              global route, a tie cell a load       13.5     0     
 cluster-route              detailed route, stopped in iter 18    n/a      n/a      n/a       0        261   n/a
 engine-port-skew           global route, gate feeds off macros   19.7     0        14.5      0        n/a   n/a
 cluster-route              engine global route, pins 4 apart     -71.5    -1,248   -73.8     0        n/a   n/a
+full-pass                  engine global route, SPEF repair      5.8      0        10.2      0        n/a   n/a
+full-pass                  cluster global route, early views     4.3      0        -1.3      0        n/a   n/a
+full-pass                  cluster route, pin clearance cut      n/a      n/a      n/a       0        n/a   n/a
 ========================== ===================================== ======== ======== ========= ======== ===== ==========

@@ -10,19 +10,18 @@ status word per codeword. The target is ASAP7.
 
 ![routed engine](doc/images/bfd_engine_route.png)
 
-The block is **not signed off**. The engine is routed, with its GDS, its
-abstract and a timing view for each corner; its fourth whole sign-off run is
-open on one item, port-register skew (below and in `signoff/pending`). Its
-cause, the router taking the channel buffers' clock-gate feeds round a
-macro, is mended in the clock tree stage (`runs/engine-port-skew.rst`). That
-changes the engine, which has not been rebuilt to sign-off with it. The
-cluster, built from its floorplan on the views of that routed engine, with a
-tie cell for each tie load and a buffered `test_mode`, routed globally with
-no overflow (setup +13.5 ps at SS, hold -4.2 ps at FF on global-route
-parasitics), but its detailed router had not cleared its violations when the
-runs were stopped (261 router violations after 18 iterations, 163 at the
-fewest; `runs/cluster-route.rst`), so it has no GDS or whole sign-off run
-yet.
+The block is **not signed off**. The record of the last whole engine
+sign-off run (its fourth, SIGNOFF OPEN on port-register skew, below and in
+`signoff/pending`) stands for a build before the clock tree fix that mends
+that skew (`runs/engine-port-skew.rst`). Both levels are being built again
+from an empty build folder (`runs/full-pass.rst`): the cluster is now
+placed, its trees built and routed on early engine views written from the
+engine's global route, global-route repair reads the router's parasitics by
+SPEF, and the cluster's detailed router ends after two iterations and keeps
+its database with what is left, so that fill, GDS and a whole sign-off run
+come on a dirty layout. At the time of writing the rebuilt engine was in its
+detailed route (6 violations, nine iterations) and the cluster in its second
+router iteration; neither had a new sign-off run.
 
 The RTL is frozen at commit 4d0e08a ("Reset the FIFOs' write sides from the
 collector's staged reset"). From there on, an RTL change needs a reason from
