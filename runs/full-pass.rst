@@ -90,3 +90,29 @@ global route: stage time                  1,324 s
 The clock tree stage's report of the taps (``4_cts.taps.rpt``) gives the
 same figures under ``ss`` and ``ff``: with both corners loaded it reads one
 arrival for both. That is a fault of the report, not yet mended.
+
+Cluster detailed route
+----------------------
+
+Twelve threads, with the engine's detailed route (eight threads) beside it
+for its whole length. ``-droute_end_iter 2`` runs the iterations 0, 1 and 2.
+
+========= ========== ==========
+iteration violations time (min)
+========= ========== ==========
+0         24,197     about 60
+1         7,858      79
+========= ========== ==========
+
+The markers after iteration 1 (``5_route.drc.rpt-1.rpt``) show where the
+router has trouble, counted by the x position of their centre in 20 um
+slices: 1,743 lie within 20 um of the cluster's west edge (the dispatch span,
+15 um wide) and 5,100 within the last 40 um of its east edge (the collector
+span, 35 um wide), against 1 to 222 in each channel between engines. By y
+they gather between 90 and 110 um, the lower half of the engines' pin band.
+By type: end-of-line keep-out (3,233, most on M2 to M4), metal spacing
+(1,659), shorts (1,227 and 50 cut shorts), end-of-line spacing (708),
+rechecks (535) and cut spacing (446, most on V3 and V4). So the violations are where the nets of all eight engines meet the
+dispatch and collector logic in narrow spans at the two ends, not at the
+engines' pins in the channels; widening those spans, or spreading that
+logic, is the lead for the next floorplan.
