@@ -41,4 +41,5 @@ cluster-route              engine global route, pins 4 apart     -71.5    -1,248
 full-pass                  engine global route, SPEF repair      5.8      0        10.2      0        n/a   n/a
 full-pass                  cluster global route, early views     4.3      0        -1.3      0        n/a   n/a
 full-pass                  cluster route, pin clearance cut      n/a      n/a      n/a       0        n/a   n/a
+full-pass                  cluster detailed route, 3 iterations  n/a      n/a      n/a       0        6,994 n/a
 ========================== ===================================== ======== ======== ========= ======== ===== ==========

@@ -102,7 +102,12 @@ iteration violations time (min)
 ========= ========== ==========
 0         24,197     about 60
 1         7,858      79
+2         6,994      45
 ========= ========== ==========
+
+The stage took 11,836 s and kept ``5_route.odb`` with 6,994 violations
+(markers in ``5_route.drc.rpt``): 1,543 of them within 20 um of the west
+edge and 4,598 within 40 um of the east edge.
 
 The markers after iteration 1 (``5_route.drc.rpt-1.rpt``) show where the
 router has trouble, counted by the x position of their centre in 20 um
@@ -116,3 +121,13 @@ rechecks (535) and cut spacing (446, most on V3 and V4). So the violations are w
 dispatch and collector logic in narrow spans at the two ends, not at the
 engines' pins in the channels; widening those spans, or spreading that
 logic, is the lead for the next floorplan.
+
+Where the pass stood
+--------------------
+
+The engine's detailed route went from 17,593 violations after iteration 0 to
+2,975, 280, 56, 17 and 15, then 6, 5, 3 and 2 in the stubborn-tile
+iterations (10 to 28 minutes each beside the cluster's route); it had not
+ended, so the engine has no final layout, views or sign-off run from this
+pass, and the cluster's ECO, hold ECO, fill, GDS, extraction, timing and
+sign-off stages, which read the routed engine's views and GDS, have not run.

@@ -17,10 +17,10 @@ set repair_rounds 1
 # else runs beside it, so the router gets twelve threads here. The result repeats at that count.
 set route_threads 12
 # Detailed routing on twelve threads did not converge at the cluster: after 18 iterations and four and a half hours
-# 261 violations stood, on M2 to M4 and their cuts. For a first complete pass to sign-off the router ends after two
-# iterations (7,410 violations after the second on that run, about an hour), writes its markers after each, and the
-# database is kept with what is left, which sign-off reports. An ECO's incremental route ends after its first
-# iteration, since later ones work on the markers of the whole layout.
+# 261 violations stood, on M2 to M4 and their cuts. For a first complete pass to sign-off the router ends early
+# (-droute_end_iter 2 runs the iterations 0 to 2: 6,994 violations left, 3 h 17 min beside the engine's route),
+# writes its markers, and the database is kept with what is left, which sign-off reports. An ECO's incremental route
+# ends early too, since later iterations work on the markers of the whole layout.
 set route_end_iteration 2
 set route_eco_end_iteration 1
 set route_marker_step 1

@@ -19,9 +19,12 @@ placed, its trees built and routed on early engine views written from the
 engine's global route, global-route repair reads the router's parasitics by
 SPEF, and the cluster's detailed router ends after two iterations and keeps
 its database with what is left, so that fill, GDS and a whole sign-off run
-come on a dirty layout. At the time of writing the rebuilt engine was in its
-detailed route (6 violations, nine iterations) and the cluster in its second
-router iteration; neither had a new sign-off run.
+come on a dirty layout. The cluster's detailed route ended with 6,994
+router violations, most of them in the narrow dispatch and collector spans
+at its two ends, where the nets of all eight engines meet. The rebuilt
+engine's detailed route was at 2 violations and still running when this was
+written, so neither level has a final layout or sign-off run from this
+pass.
 
 The RTL is frozen at commit 4d0e08a ("Reset the FIFOs' write sides from the
 collector's staged reset"). From there on, an RTL change needs a reason from
