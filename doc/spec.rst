@@ -260,11 +260,13 @@ the two FIFOs and the resets.
 Floorplan
 ---------
 
-The cluster is a strip of 1,417 um by 164 um (8.6 to 1), longer than the
+The cluster is a strip of 1,427 um by 164 um (8.7 to 1), longer than the
 plan's 1,310 um by 150 um because each engine is 159.84 um square.
 From west to east it holds
-the dispatch (about 15 um), the eight engines with 12 um channels between
-them, and the collector and FIFOs (about 35 um). The input stream's pins are
+the dispatch (15 um), the eight engines with 12 um channels between
+them, and the collector and FIFOs (45 um). The collector's span is wider
+than the plan's 35 um because its FIFOs fill 46% of 35 um, which left the
+placer no room to spread them below the cluster's placement density. The input stream's pins are
 on the west edge, the output and status pins on the east edge, and neither
 long edge has pins. Engine rows are all R0, so every engine's pins face the
 channel to its west. The top routes the load bus, the collection chain and

@@ -2,7 +2,8 @@
 set engines 8
 set engine_channel 12.0
 set dispatch_width 15.0
-set collector_width 35.0
+# The collector and its FIFOs fill 46% of a 35 um span, too close to the placement density to spread.
+set collector_width 45.0
 set core_margin 2.16
 set tap_distance 25.0
 set pin_layer M4

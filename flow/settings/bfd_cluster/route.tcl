@@ -13,9 +13,9 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 set slew_margin 20
 set cap_margin 20
 set repair_rounds 1
-# Detailed routing is the cluster's longest stage (its first round took 30 minutes on eight threads) and nothing
-# else runs beside it, so the router gets twelve threads here. The result repeats at that count.
-set route_threads 12
+# Eight threads, so that the engine's stages and sign-off run can go on beside the cluster's route. The result
+# repeats at that count.
+set route_threads 8
 # Detailed routing on twelve threads did not converge at the cluster: after 18 iterations and four and a half hours
 # 261 violations stood, on M2 to M4 and their cuts. For a first complete pass to sign-off the router ends early
 # (-droute_end_iter 2 runs the iterations 0 to 2: 6,994 violations left, 3 h 17 min beside the engine's route),
