@@ -58,7 +58,8 @@ The checks that run on every landing are
     make check
 
 which runs the model's self-test, the sign-off command's function checks
-(design, bench, coverage and mutants) at both levels, the engine's flow
+(design, bench, coverage and mutants) at both levels, the four-state Icarus
+simulation of both levels, the engine's flow
 through global placement with its floorplan and scan targets, and the early
 constraint checks at both levels.
 
