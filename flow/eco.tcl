@@ -1,9 +1,10 @@
 # ECO on the routed database: drive strength by threshold flavour
 #
 # Extract the routed wires, time the functional mode at the slow corner, and give the driver of every slew or
-# capacitance violator the next faster threshold flavour of the same cell (R to L to SL). The flavours share their
-# footprint and pin shapes, so the routing stands as it is and only the GDS changes. A violator whose driver is
-# already SL, or is a hardened block's pin, is left and reported.
+# capacitance violator the next faster threshold flavour of the same cell (R to L to SL). Then, for a few rounds,
+# give every logic cell on a path that misses setup by less than the margin its next faster flavour. The flavours
+# share their footprint and pin shapes, so the routing stands as it is and only the GDS changes. A violator whose
+# driver is already SL, or is a hardened block's pin, is left and reported.
 set ::env(CORNER) ss
 source flow/corners.tcl
 load_database 5_route.odb
@@ -70,6 +71,41 @@ foreach name [limit_violators $out/5_eco.before.rpt] {
     $inst swapMaster $master
     incr swapped
     puts $report "$name: driver [$inst getName] $old -> [$master getName]"
+}
+
+# Speed up the logic of the paths under the setup margin, one flavour step a round. Flip-flops, clock gates and
+# latches keep their flavour.
+set setup_margin 5.0
+set setup_rounds 3
+proc setup_path_cells {margin} {
+    set cells {}
+    foreach end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin] {
+        foreach point [get_property $end points] {
+            set cell [get_cells -of_objects [get_property $point pin]]
+            if {$cell ne "" && ![regexp {^(SDF|DFF|DHL|DLL|ICG)} [get_property $cell ref_name]]} {
+                lappend cells $cell
+            }
+        }
+    }
+    return [lsort -unique $cells]
+}
+puts $report "setup at SS before: WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
+for {set round 1} {$round <= $setup_rounds} {incr round} {
+    set faster 0
+    foreach cell [setup_path_cells $setup_margin] {
+        set inst [sta::sta_to_db_inst $cell]
+        set master [faster_master [[$inst getMaster] getName]]
+        if {$master ne ""} {
+            $inst swapMaster $master
+            incr faster
+        }
+    }
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    puts $report [format "setup round %d: %d cells one flavour faster, WNS %.1f ps" $round $faster $worst]
+    puts [format "RESULT eco setup round %d: %d cells one flavour faster, WNS %.1f ps at SS" $round $faster $worst]
+    if {$faster == 0 || $worst >= $setup_margin} {
+        break
+    }
 }
 
 # Time again with the same wires, and list what is left.
