@@ -69,9 +69,13 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        set highest [expr {max($highest, [[$shape getTechLayer] getRoutingLevel])}]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > 0} {
+            set highest [expr {max($highest, [$layer getRoutingLevel])}]
+        }
     }
 }
 result [expr {$highest <= $limit_level}] routing_wires "highest signal wire on routing level $highest (limit $limit_level)"
