@@ -91,9 +91,10 @@ specification was written.
        clock tree stage reads the latency from the engine's slow view (384 ps)
        and delays each branch to it; ``4_cts.taps.rpt`` lists each group's
        mean arrival against that target. Flat timing runs in ``make
-       signoff`` once the cluster's final netlist and parasitics exist; the
-       record of the cluster's runs (``runs/cluster-cts.rst``) says how far
-       that has come.
+       signoff`` once the cluster's final netlist and parasitics exist, and
+       has not yet run on a final cluster. On the routed engine's views the
+       cluster's hold at FF was -17.6 ps before its hold ECO, where the early
+       views had given +7.0 ps (``runs/full-pass.rst``).
    * - R10
      - Neither a balanced tree nor a plain spine met hold at the inputs and
        setup on the way back along 1,300 um.
@@ -105,7 +106,8 @@ specification was written.
        stage the eight engine clock pins were within 25 ps of each other at
        SS (586 to 611 ps after the pin); with global-route parasitics they
        were 618 to 673 ps, and the global route stage now reports them too
-       (``runs/cluster-cts.rst``).
+       (``runs/cluster-cts.rst``). With the end logic spread, the global route
+       read 623 to 658 ps (``runs/full-pass.rst``).
    * - R11
      - The top's 11,000-cell estimate leaves out about 6,850 flip-flops and
        4,100 muxes.

@@ -261,6 +261,12 @@ engine's load-valid input register. The engine holds its own reset one cycle
 longer than ``rst_n``, so a junk word offered in the last reset cycle is
 dropped either way, and the port behaviour does not change.
 
+The engine's fifth whole sign-off run drew two more survivors among the
+control mutants, both in the sequencer: ``~stop`` stuck at 1 in the enable
+of ``channel_capture`` and in that of ``pass_capture``. Why the benches
+miss them was not looked into; they stand as misses until a bench run kills
+them.
+
 Each major check was also seen to fail on a design with a fault injected at
 its ports (tag flipped on one beat, ``in_tready`` high during reset, a valid
 dropped while stalled, a status bit flipped, ``rs_valid`` one cycle late, an

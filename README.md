@@ -10,21 +10,17 @@ status word per codeword. The target is ASAP7.
 
 ![routed engine](doc/images/bfd_engine_route.png)
 
-The block is **not signed off**. The record of the last whole engine
-sign-off run (its fourth, SIGNOFF OPEN on port-register skew, below and in
-`signoff/pending`) stands for a build before the clock tree fix that mends
-that skew (`runs/engine-port-skew.rst`). Both levels are being built again
-from an empty build folder (`runs/full-pass.rst`): the cluster is now
-placed, its trees built and routed on early engine views written from the
-engine's global route, global-route repair reads the router's parasitics by
-SPEF, and the cluster's detailed router ends after two iterations and keeps
-its database with what is left, so that fill, GDS and a whole sign-off run
-come on a dirty layout. The cluster's detailed route ended with 6,994
-router violations, most of them in the narrow dispatch and collector spans
-at its two ends, where the nets of all eight engines meet. The rebuilt
-engine's detailed route was at 2 violations and still running when this was
-written, so neither level has a final layout or sign-off run from this
-pass.
+The block is **not signed off**. Both levels were built again from an empty
+build folder (`runs/full-pass.rst`). The engine is routed, with 3 router
+markers left at one macro edge, and its fifth whole sign-off run is recorded
+below; it misses only on those markers and on one long net's slew, both in
+`signoff/pending`. Its setup miss after extraction (-33.5 ps at SS) was
+mended by an ECO that gives the logic on the failing paths faster threshold
+flavours. The cluster was placed again with its end logic spread (placement
+density 0.50, a 45 um collector span), which cut its router's markers after
+three iterations from 6,994 to 1,510. Its ECO and hold ECO stages have run on
+the routed engine's views; its final layout and whole sign-off run have not
+(see the run record for where the pass stands).
 
 The RTL is frozen at commit 4d0e08a ("Reset the FIFOs' write sides from the
 collector's staged reset"). From there on, an RTL change needs a reason from
@@ -34,17 +30,17 @@ a report, a review or a failing test.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| engine clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 ns | setup +34.0 ps at SS, hold +6.0 ps at FF, extracted | `runs/engine-route.rst` |
+| engine clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 ns | setup +17.5 ps at SS, hold +7.3 ps at FF, extracted, after the flavour ECO | fifth whole `signoff run`, `runs/full-pass.rst` |
 | engine sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass; open: port-register skew 67.4 ps against 50 ps at SS (116 of 313 port registers) | fourth whole `signoff run`, `runs/engine-route.rst` |
-| engine DRC, LVS, IR drop | clean, 1.5% | DRC and LVS pass, IR passes (estimate: typical-only SRAM views) | whole `signoff run` |
-| cluster clocks | 1.0 ns core, 1.25 ns fabric | global route: setup +13.5 ps at SS, hold +20.8 ps at SS and -4.2 ps at FF, no overflow; engine clock pins 613 to 718 ps after the pin at SS | `runs/cluster-route.rst` |
+| engine DRC, LVS, IR drop | clean, 1.5% | DRC and LVS pass, IR passes (estimate: typical-only SRAM views); the router's own check finds 3 markers | fifth whole `signoff run` |
+| cluster clocks | 1.0 ns core, 1.25 ns fabric | global route: setup +47.3 ps at SS, hold +7.0 ps at FF, no overflow; engine clock pins 623 to 658 ps after the pin at SS; on the routed engine's views before the hold ECO, hold -17.6 ps at FF | `runs/full-pass.rst` |
 | throughput, 64 lanes | 13,000 MB/s at a mean of at least 4 iterations | 13,288 MB/s at 4.16 iterations | cluster bench `test=workload` |
 | engine size | 52,000 cells at most (twice the plan) | 40,703 synthesized | whole `signoff run` |
 | cluster size | 22,000 cells of its own (sign-off allows 1.5 times in synthesis) | 23,441 synthesized | cluster placement, `runs/cluster-place.rst` |
-| engine utilization | 46% | 46.3% at the floorplan (die 159.84 um square) | engine floorplan |
-| outline at 46% engine utilization | joins the limits at RTL freeze | engine 159.84 x 159.84 um; cluster 1,417.01 x 164.16 um (core 1,412.69 x 159.84 um) | floorplans |
+| engine utilization | 46% | 46.3% at the floorplan, 48.4% on the final layout (die 159.84 um square) | engine floorplan, `flow/check_targets.tcl` |
+| outline at 46% engine utilization | joins the limits at RTL freeze | engine 159.84 x 159.84 um; cluster 1,427.00 x 164.16 um (core 1,422.68 x 159.84 um) | floorplans |
 | channels between engines | 12 um at most | 11.99 um | cluster floorplan, `flow/check_targets.tcl` |
-| SLVT share | 25% of cells at most | 0% engine, 0.1% cluster at placement | `flow/check_targets.tcl` |
+| SLVT share | 25% of cells at most | 1.4% engine (final layout), 0.0% cluster at placement | `flow/check_targets.tcl` |
 | routing layers | engine M1-M5, top to M7 | engine routed on M2-M5 | `flow/check_targets.tcl`, whole `signoff run` |
 | scan | full scan, 8 chains an engine, 9 at the top | 8 chains of 764 or 765 flops an engine (6,114), 9 chains at the top | `flow/check_targets.tcl` |
 
