@@ -42,4 +42,8 @@ full-pass                  engine global route, SPEF repair      5.8      0     
 full-pass                  cluster global route, early views     4.3      0        -1.3      0        n/a   n/a
 full-pass                  cluster route, pin clearance cut      n/a      n/a      n/a       0        n/a   n/a
 full-pass                  cluster detailed route, 3 iterations  n/a      n/a      n/a       0        6,994 n/a
+full-pass                  cluster global route, ends spread     47.3     0        7.0       0        n/a   n/a
+full-pass                  cluster detailed route, ends spread   n/a      n/a      n/a       0        1,510 n/a
+full-pass                  engine detailed route, 13 iterations  n/a      n/a      n/a       0        3     n/a
+full-pass                  engine ECO, extracted, SS and FF hold 17.5     0        7.3       0        3     6,503
 ========================== ===================================== ======== ======== ========= ======== ===== ==========

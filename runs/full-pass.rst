@@ -178,10 +178,11 @@ are in 1,069 of them; each channel between engines has 23 to 42.
 Engine detailed route and ECO
 -----------------------------
 
-The engine's router now ends after iteration 14 and keeps its database. It
-ran alone for two hours and beside the cluster's route for the rest: 17,593,
-2,975, 2,259, 280, 56, 17, 15, 15, 5, 5, 3, 3 and 3 violations, 12,282 s in
-all, one thread busy in the stubborn-tile iterations. The three markers left
+The engine's router is now told to end after iteration 14 and to keep its
+database. It ran the iterations 0 to 12 and then ended by itself, beside the
+cluster's route for nearly all of it: 17,593, 2,975, 2,259, 280, 56, 17, 15,
+15, 5, 5, 3, 3 and 3 violations, 12,282 s in all, with one thread busy in the
+stubborn-tile iterations. The three markers left
 are where the eastern channel buffer macro (``u_channel.gen_buffer[1]``)
 meets syndrome bank 1's wires at (51.6, 85.7) um: one short and two spacing
 violations on M2 and M4.
