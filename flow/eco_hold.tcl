@@ -38,7 +38,7 @@ set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 if {$hold_slack >= $eco_hold_margin} {
     puts "RESULT hold ECO: worst hold slack $hold_slack ps, no cell added"
     file copy -force $out/5_eco.odb $out/5_hold.odb
-    return
+    exit
 }
 
 # endpoints under a hold slack

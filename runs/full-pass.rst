@@ -223,3 +223,25 @@ unchanged, and lists the obstructions' differences; whether a cluster wire
 meets the wider obstruction is for sign-off's routing and DRC checks. The
 gate was seen to fail on a copy of the abstract with one pin moved.
 
+Cluster ECO stages on the routed engine's views
+-----------------------------------------------
+
+The cluster's ECO stage (``5_eco``, 89 s) read its extracted route with the
+routed engine's views. At SS setup was +54.3 ps, so no logic was made faster,
+but 114 pins were over the slew limit. Their drivers went one flavour faster,
+and 88 pins were still over it (worst ``wire1523/A`` at 391.8 ps against
+320 ps). They sit at the ends of the long wires over the engines, where
+``wire*`` buffers drive M6 across an engine. Global route had shown none of
+them.
+
+On those views the hold ECO (``5_hold``) read setup +54.3 ps at SS and hold
+-17.6 ps at FF, where the early views had given +7.0 ps at global route.
+This is the gap that early views leave. Slower flavours on 87 cells took
+hold to -10.3 ps, and 36 hold cells to -1.6 ps before placement. Its
+incremental route was at 40% of its first iteration (570 markers) after
+25 minutes when it was stopped, because it could not end, with fill,
+extraction and timing after it, before the session closed. So the cluster
+has no final layout, GDS or sign-off run from this pass. The early exit of
+the hold ECO, for a design that already meets its margin, had the same
+``return`` outside a procedure as the later one, and now exits too.
+
