@@ -223,6 +223,21 @@ unchanged, and lists the obstructions' differences; whether a cluster wire
 meets the wider obstruction is for sign-off's routing and DRC checks. The
 gate was seen to fail on a copy of the abstract with one pin moved.
 
+Own checks on the final engine
+------------------------------
+
+On the engine's final layout, ``scripts/scan_shift.py --level bfd_engine``
+shifted a pattern through all eight chains of the final netlist (lengths 764,
+764, 764, 765, 764, 764, 764 and 765; 111 s), and ``flow/check_targets.tcl``
+passed its nine targets (SLVT 1.4%, utilization 48.4%, highest signal wire
+on M5, 335 pins on the west edge, macro orientations as planned, eight
+chains traced). Its routing-layer target had stopped on the final database
+(a wire method that this OpenROAD lacks) and now reads the wires through a
+wire decoder; it was seen to fail on the cluster's database read as an
+engine (routing level 7 against 5). ``scripts/four_state.py`` passed on both
+levels' RTL (no control output unknown after reset). Flat timing and the
+cluster's scan shift need the cluster's final netlist and did not run.
+
 Cluster ECO stages on the routed engine's views
 -----------------------------------------------
 
