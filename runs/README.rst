@@ -46,4 +46,5 @@ full-pass                  cluster global route, ends spread     47.3     0     
 full-pass                  cluster detailed route, ends spread   n/a      n/a      n/a       0        1,510 n/a
 full-pass                  engine detailed route, 13 iterations  n/a      n/a      n/a       0        3     n/a
 full-pass                  engine ECO, extracted, SS and FF hold 17.5     0        7.3       0        3     6,503
+full-pass                  engine whole sign-off, SIGNOFF OPEN   17.5     0        7.3       0        3     6,503
 ========================== ===================================== ======== ======== ========= ======== ===== ==========

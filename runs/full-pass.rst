@@ -223,6 +223,31 @@ unchanged, and lists the obstructions' differences; whether a cluster wire
 meets the wider obstruction is for sign-off's routing and DRC checks. The
 gate was seen to fail on a copy of the abstract with one pin moved.
 
+Engine sign-off
+---------------
+
+The first whole run on this layout, before the pending list was brought up
+to date, failed ``routing`` and ``electrical`` on the misses above and
+``clocks`` on the old port-skew row, under which nothing failed any more:
+the clock tree stage's fix of the result registers' gate feed holds on this
+layout. With that row removed and a row each for the slew pins and the router
+markers, the fifth whole run (``signoff run signoff/bfd_engine.toml -j 6
+--record``, 2,000 s or so beside the other runs) ended:
+
+.. code-block:: text
+
+   OPEN  electrical   slew/func/SS: 5 pins over; worst gen_lane[25].u_lane._202_/A1 0.404 ns (at most 0.32)
+   OPEN  routing      rules/Short/M4: inst:u_channel.gen_buffer[1].u_chan.u_macro and net6916 at 51.596 85.740 um
+   PASS  drc          note: the deck ran on 52 of the die's 256 windows; --seed draws others
+   figures: cell_area_um2=6503.3 wire_length_um=3.4635e+05 power_mw=54.662 setup_slack_ns=0.017521 hold_slack_ns=0.007327
+   SIGNOFF OPEN bfd_engine (not signed off): 25 passed; open: routing, electrical
+
+Setup, hold, clocks (port skew included), equivalence, crossings, LVS, DRC
+on the windows it drew, IR drop, power, the gate-level benches, coverage and
+mutants passed. Six mutants survived, two more than the verification
+document had listed. The power and IR figures rest on typical-only SRAM
+views and are estimates.
+
 Own checks on the final engine
 ------------------------------
 

@@ -12,7 +12,7 @@ status word per codeword. The target is ASAP7.
 
 The block is **not signed off**. Both levels were built again from an empty
 build folder (`runs/full-pass.rst`). The engine is routed, with 3 router
-markers left at one macro edge, and its fifth whole sign-off run is recorded
+markers left at one macro edge, and its fifth whole sign-off run (SIGNOFF OPEN) is recorded
 below; it misses only on those markers and on one long net's slew, both in
 `signoff/pending`. Its setup miss after extraction (-33.5 ps at SS) was
 mended by an ECO that gives the logic on the failing paths faster threshold
@@ -31,7 +31,7 @@ a report, a review or a failing test.
 | target | specification | measured | run |
 |---|---|---|---|
 | engine clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 ns | setup +17.5 ps at SS, hold +7.3 ps at FF, extracted, after the flavour ECO | fifth whole `signoff run`, `runs/full-pass.rst` |
-| engine sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass; open: port-register skew 67.4 ps against 50 ps at SS (116 of 313 port registers) | fourth whole `signoff run`, `runs/engine-route.rst` |
+| engine sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks pass; open: routing (3 router markers at one macro edge) and electrical (5 pins of one net at 404 ps against 320 ps at SS) | fifth whole `signoff run`, `runs/full-pass.rst` |
 | engine DRC, LVS, IR drop | clean, 1.5% | DRC and LVS pass, IR passes (estimate: typical-only SRAM views); the router's own check finds 3 markers | fifth whole `signoff run` |
 | cluster clocks | 1.0 ns core, 1.25 ns fabric | global route: setup +47.3 ps at SS, hold +7.0 ps at FF, no overflow; engine clock pins 623 to 658 ps after the pin at SS; on the routed engine's views before the hold ECO, hold -17.6 ps at FF | `runs/full-pass.rst` |
 | throughput, 64 lanes | 13,000 MB/s at a mean of at least 4 iterations | 13,288 MB/s at 4.16 iterations | cluster bench `test=workload` |
