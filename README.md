@@ -18,9 +18,10 @@ below; it misses only on those markers and on one long net's slew, both in
 mended by an ECO that gives the logic on the failing paths faster threshold
 flavours. The cluster was placed again with its end logic spread (placement
 density 0.50, a 45 um collector span), which cut its router's markers after
-three iterations from 6,994 to 1,510. Its ECO and hold ECO stages have run on
-the routed engine's views; its final layout and whole sign-off run have not
-(see the run record for where the pass stands).
+three iterations from 6,994 to 1,510. Its ECO stage has run on the routed
+engine's views, and its hold ECO was stopped in its incremental route, so
+the cluster has no final layout or whole sign-off run from this pass (see
+the run record for where the pass stands).
 
 The RTL is frozen at commit 4d0e08a ("Reset the FIFOs' write sides from the
 collector's staged reset"). From there on, an RTL change needs a reason from
