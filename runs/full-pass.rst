@@ -120,7 +120,7 @@ By type: end-of-line keep-out (3,233, most on M2 to M4), metal spacing
 rechecks (535) and cut spacing (446, most on V3 and V4). So the violations are where the nets of all eight engines meet the
 dispatch and collector logic in narrow spans at the two ends, not at the
 engines' pins in the channels; widening those spans, or spreading that
-logic, is the lead for the next floorplan.
+logic, is the first change for the next floorplan.
 
 Where the first attempt stood
 -----------------------------

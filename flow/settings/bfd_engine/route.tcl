@@ -10,7 +10,7 @@ set slew_margin 20
 set cap_margin 20
 set repair_rounds 2
 # The router came down to 2 violations after 12 iterations and held there for 15 more stubborn-tile iterations
-# (28 minutes each beside the cluster's route). It ends after iteration 14 and keeps the database, so that sign-off
-# reports what is left.
+# (28 minutes each beside the cluster's route). It is told to end after iteration 14 and keeps the database, so that
+# sign-off reports what is left; with these settings it ended by itself after iteration 12, at 3 violations.
 set route_end_iteration 14
 set route_keep_violations 1
