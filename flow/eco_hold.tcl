@@ -202,6 +202,8 @@ global_connect
 check_placement -verbose
 puts "RESULT hold ECO: [llength $added] cells added, [expr {[llength [$block getInsts]] - $cells_before}] in all, $rerouted nets rerouted"
 
+# Keep the placed and globally routed state, so that a stopped detailed route can start again from here.
+write_db $out/5_hold.placed.odb
 set_routing_layers -signal $signal_routing_layers -clock $clock_routing_layers
 route_in_detail 5_hold $route_eco_end_iteration
 write_db $out/5_hold.odb
