@@ -146,6 +146,35 @@ def differs(first, second):
             or first.status_word(0) != second.status_word(0))
 
 
+def returned_bits(code, registers, received):
+    # Count, lane by lane, flips at threshold 2 of a decision that differs from
+    # its received bit and has one unsatisfied check, the smallest count that
+    # sends a bit back to its received value.
+    received = np.asarray(received, dtype=np.uint8).reshape(model.COLUMNS, model.BLOCK)
+    decisions = received.copy()
+    checks = model.syndrome(code, received)
+    lanes = np.zeros(model.BLOCK, dtype=np.int64)
+    if not checks.any() or registers.max_iterations == 0:
+        return lanes
+    iteration = 0
+    while True:
+        threshold = registers.threshold(iteration)
+        allowed = model.random_bytes(registers.seed, iteration) <= registers.probability(iteration)
+        for c in range(model.COLUMNS):
+            index = code.index[c]
+            unsatisfied = checks[index].sum(axis=0, dtype=np.int64)
+            mismatch = decisions[c] ^ received[c]
+            flip = ((unsatisfied + mismatch) >= threshold) & allowed[c]
+            if threshold == 2:
+                lanes += flip & (mismatch == 1) & (unsatisfied == 1)
+            flip = flip.astype(np.uint8)
+            decisions[c] ^= flip
+            checks[index] ^= flip
+        iteration += 1
+        if not checks.any() or iteration == registers.max_iterations:
+            return lanes
+
+
 def write_lines(path, lines):
     with open(path, "w") as handle:
         handle.write(HEADER)
@@ -386,6 +415,38 @@ def reconfig(project):
     return cases.write()
 
 
+def revert(project):
+    rng = np.random.default_rng(707)
+    registers = model.Registers(10, 0x2468, [3, 2, 2, 2, 2, 2, 2, 2],
+                                [255, 96, 96, 96, 96, 96, 96, 96])
+    cases = CaseSet("revert", model.pack_code_table(project), registers)
+    tags = unique_tags(rng, 6)
+
+    # add a word that converges after some bits went back to their received value
+    def returns(candidate):
+        result = model.decode(project, registers, candidate[1])
+        return result.converged and returned_bits(project, registers, candidate[1]).sum() >= 4
+
+    codeword, received = search("converging word with returned bits",
+                                lambda: noisy(project, rng, int(rng.integers(30, 51))), returns, tries=200)
+    lanes = returned_bits(project, registers, received)
+    cases.add_codeword(tags[0], received, codeword)
+
+    # add dense words until every lane has sent a bit back
+    for tag in tags[1:]:
+        if lanes.all():
+            break
+        codeword, received = noisy(project, rng, 120)
+        lanes += returned_bits(project, registers, received)
+        cases.add_codeword(tag, received, codeword)
+    if not lanes.all():
+        raise RuntimeError("set revert: a lane never sends a bit back at threshold 2")
+    outcomes = cases.write()
+    print(f"  bits sent back at threshold 2 with one unsatisfied check: {int(lanes.sum())}, "
+          f"fewest in a lane {int(lanes.min())}")
+    return outcomes
+
+
 def main():
     print("building project code")
     project = bfd_code.build_code()
@@ -397,7 +458,7 @@ def main():
                 [f"{word:064x}" for word in model.pack_code_table(project)])
 
     total = 0
-    for generate in (smoke, dr1, edge, malformed, workload, reconfig):
+    for generate in (smoke, dr1, edge, malformed, workload, reconfig, revert):
         total += len(generate(project))
     size = sum(os.path.getsize(os.path.join(folder, name))
                for folder, _, names in os.walk(CASES) for name in names)
