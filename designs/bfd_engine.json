@@ -42,6 +42,7 @@
       "+test=dr1",
       "+test=edge",
       "+test=reconfig",
+      "+test=revert",
       "+test=malformed",
       "+test=grant_gaps +seed=1",
       "+test=reset_mid +seed=2",
