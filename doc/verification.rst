@@ -40,6 +40,8 @@ set             contents
 ``malformed``   short (31 beats), long (90 beats) and one-beat packets, noise on ``in_tuser``
 ``workload``    48 codewords of 2 to 7 iterations, mean 4.17
 ``reconfig``    a second code in a long configuration packet, then a short one
+``revert``      threshold 2 after the first iteration, with every lane sending a decision back
+                to its received bit on one unsatisfied check (engine bench only)
 =============== ================================================================================
 
 A bench sends a codeword more than once under a fresh tag where a run needs
@@ -111,6 +113,8 @@ run                              what it does                                   
                                  shift changes on neighbouring columns
 ``+test=edge``                   the edge set, five configurations                      stop rule, D2
 ``+test=reconfig``               long and short configurations between codewords        S4
+``+test=revert``                 the revert set: a word that converges at threshold 2   lane flip rule
+                                 and a dense word that reaches the limit
 ``+test=malformed``              the malformed set padded to 160 words with kind 2,     R5 at the engine
                                  on the last word and then on every word, with gaps
 ``+test=grant_gaps +seed=1``     smoke and dr1 with random gaps in load words and       S2, grant protocol
@@ -234,9 +238,9 @@ The sign-off command gave these results on the RTL with the runs of
 =================================== =================== ==========================================
 figure                              result              check
 =================================== =================== ==========================================
-engine runs                         8 of 8 pass         ``bench``, 2.1 s of simulation
+engine runs                         9 of 9 pass         ``bench``, 2.9 s of simulation
 cluster runs                        12 of 12 pass       ``bench``, 17.5 s of simulation
-engine mutants, all modules         26 of 30 caught     ``mutants`` (at least 26)
+engine mutants, all modules         27 of 30 caught     ``mutants`` (at least 26)
 engine mutants, control logic       18 of 20 caught     ``mutants`` (at least 14)
 cluster mutants, all modules        27 of 30 caught     ``mutants`` (at least 26)
 cluster mutants, control logic      20 of 20 caught     ``mutants`` (at least 14)
@@ -253,19 +257,50 @@ includes the last codewords' drain and slightly understates the steady
 state. With two passes of the workload set instead of three the figure drops
 to 13,117.
 
-Four engine mutants survive. Two need vector cases that no set holds: lane
-46 flipping at threshold 2 with exactly two unsatisfied checks, and bit 5 of
-a column shift inverted in the sequencer's issue path. One enables reads of a
-decision macro that no output uses. The fourth drops the reset of the
-engine's load-valid input register. The engine holds its own reset one cycle
-longer than ``rst_n``, so a junk word offered in the last reset cycle is
-dropped either way, and the port behaviour does not change.
+Five engine mutants survive the run below, and none of them changes what you
+see at the ports while ``scan_en`` is low.
 
-The engine's fifth whole sign-off run drew two more survivors among the
-control mutants, both in the sequencer: ``~stop`` stuck at 1 in the enable
-of ``channel_capture`` and in that of ``pass_capture``. Why the benches
-miss them was not looked into; they stand as misses until a bench run kills
-them.
+.. code-block:: sh
+
+   signoff run signoff/bfd_engine.toml --only design,bench,mutants -j 3 --out /var/cache/dogwood/engine-tb-run
+
+* ``~stop`` stuck at 1 in the enable of ``channel_capture``. The channel
+  register then loads once more in the cycle after a stop, if a column was in
+  issue stage I1. The stop cancels every column in flight, so no stage R
+  reads that word. Every column, and every pair of the next syndrome pass,
+  loads the register in its own issue stage I2, one cycle before its stage R
+  reads it, and the next decode starts two cycles after the stop at the
+  earliest.
+* ``load_channel & ~stop`` stuck at 1 in the enable of ``pass_capture``. The
+  pass register then loads in every cycle. Only a row write of the syndrome
+  pass reads it, in stage W, and that pair loaded it in stage E one cycle
+  earlier, with or without the mutant. A stop never meets a pair in stage R,
+  because it is sampled three cycles after the last pair has left stage W.
+* Bit 5 of bank 0's column shift inverted. Inverting the top bit of a 6-bit
+  shift adds 32 modulo 64, and the mutant does so for every shift of bank 0
+  that ``column_shift`` carries, which are the write of the syndrome pass and
+  every read and write of the iterations. Bank 0 then holds the syndrome
+  rotated by 32 bits, and every read turns it back by the same amount. The
+  forwarding amount is the difference of two such shifts, and the syndrome
+  pass reads with the difference of the two table shifts, so neither
+  changes. The row flags do not depend on the rotation, so every decision and
+  status bit stays the same. A lower bit gives no such fixed rotation.
+* ``decision_read[2]`` stuck at 1. Decision macro 2 is then read in every
+  cycle, but a lane takes read data only in the cycle after a read that the
+  sequencer asked for, so no output uses the extra reads.
+* The lost reset of the engine's load-valid input register. The engine holds
+  its own reset one cycle longer than ``rst_n``, so a junk word offered in
+  the last reset cycle is dropped either way.
+
+With ``scan_en`` high every clock gate opens, and in the RTL the first three
+can then change the syndrome. The specification gives no decoding result in
+that mode, and in the netlist the same pin switches the flip-flops to their
+chains, so no bench decodes with it.
+
+The ``revert`` run was added for a survivor of earlier runs, lane 46 with
+``need[0] & at_least_one`` stuck at 0. That lane could then never send a
+decision back to its received bit at threshold 2, and no earlier set made
+lane 46 do so. The run above catches it with ``+test=revert``.
 
 Each major check was also seen to fail on a design with a fault injected at
 its ports (tag flipped on one beat, ``in_tready`` high during reset, a valid
