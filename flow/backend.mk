@@ -14,7 +14,7 @@ engine-eco: $(ENGINE)/5_eco.odb
 engine-final: $(ENGINE)/6_final.gds
 engine-timing: $(ENGINE)/6_timing_func_ss.setup.rpt $(ENGINE)/6_timing_func_ff.setup.rpt \
     $(ENGINE)/6_timing_shift_ss.setup.rpt $(ENGINE)/6_timing_shift_ff.setup.rpt
-engine-views: $(ENGINE)/bfd_engine_ss.lib $(ENGINE)/bfd_engine_ff.lib
+engine-views: $(ENGINE)/bfd_engine_ss.lib $(ENGINE)/bfd_engine_ff.lib $(ENGINE)/bfd_engine_tt.lib
 engine-backend: engine-timing engine-views doc/images/bfd_engine_route.png
 
 # clock tree
@@ -79,6 +79,8 @@ $(eval $(call stage,bfd_engine,6_views_ss,bfd_engine_ss.lib,$(VIEW_INPUTS),\
     CORNER=ss $(BACKEND_OPENROAD) flow/abstract.tcl))
 $(eval $(call stage,bfd_engine,6_views_ff,bfd_engine_ff.lib,$(VIEW_INPUTS),\
     CORNER=ff $(BACKEND_OPENROAD) flow/abstract.tcl))
+$(eval $(call stage,bfd_engine,6_views_tt,bfd_engine_tt.lib,$(VIEW_INPUTS),\
+    CORNER=tt $(BACKEND_OPENROAD) flow/abstract.tcl))
 
 # routed picture
 doc/images/bfd_engine_route.png: $(ENGINE)/6_final.odb flow/route_image.tcl
@@ -159,5 +161,5 @@ $(eval $(call stage,bfd_cluster,6_timing_shift_ff,6_timing_shift_ff.setup.rpt,$(
 
 doc/images/bfd_cluster_route.png: $(CLUSTER)/6_final.odb flow/route_image.tcl
 	mkdir -p $(@D)
-	LEVEL=bfd_cluster BLOCK_VIEW=final QT_QPA_PLATFORM=offscreen $(BACKEND_OPENROAD) flow/route_image.tcl > $(CLUSTER)/route_image.log 2>&1
+	LEVEL=bfd_cluster BLOCK_VIEW=final IMAGE_WIDTH=3000 QT_QPA_PLATFORM=offscreen $(BACKEND_OPENROAD) flow/route_image.tcl > $(CLUSTER)/route_image.log 2>&1
 	cp $(CLUSTER)/6_final.png $@
