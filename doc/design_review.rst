@@ -90,11 +90,13 @@ specification was written.
        (``scripts/flat_timing.py``, run by ``make signoff``). The cluster's
        clock tree stage reads the latency from the engine's slow view (384 ps)
        and delays each branch to it; ``4_cts.taps.rpt`` lists each group's
-       mean arrival against that target. Flat timing runs in ``make
-       signoff`` once the cluster's final netlist and parasitics exist, and
-       has not yet run on a final cluster. On the routed engine's views the
+       mean arrival against that target. On the routed engine's views the
        cluster's hold at FF was -17.6 ps before its hold ECO, where the early
-       views had given +7.0 ps (``runs/full-pass.rst``).
+       views had given +7.0 ps. On the final layouts, flat timing with the
+       eight engines' netlists and parasitics gave hold across the engines'
+       ports of +2.0 ps at SS and +5.1 ps at FF in the functional mode, and
+       setup +53.5 ps at SS; it fails at FF on the ``in_tready`` port alone
+       (-2.4 ps), which is not an engine port (``runs/full-pass.rst``).
    * - R10
      - Neither a balanced tree nor a plain spine met hold at the inputs and
        setup on the way back along 1,300 um.
@@ -107,7 +109,9 @@ specification was written.
        SS (586 to 611 ps after the pin); with global-route parasitics they
        were 618 to 673 ps, and the global route stage now reports them too
        (``runs/cluster-cts.rst``). With the end logic spread, the global route
-       read 623 to 658 ps (``runs/full-pass.rst``).
+       read 623 to 658 ps. Flat timing on the final layouts passed setup in
+       both directions across every engine's ports at both corners (worst
+       +408.2 ps at SS, out of an engine) (``runs/full-pass.rst``).
    * - R11
      - The top's 11,000-cell estimate leaves out about 6,850 flip-flops and
        4,100 muxes.

@@ -302,6 +302,12 @@ The ``revert`` run was added for a survivor of earlier runs, lane 46 with
 decision back to its received bit at threshold 2, and no earlier set made
 lane 46 do so. The run above catches it with ``+test=revert``.
 
+Three cluster mutants survived in the cluster's first whole sign-off run on
+its final layout: the write clock of engine 3's decision macro 2 inverted,
+bit 6 of lane 11's state inverter in engine 1 stuck at 0, and
+``read_first`` inverted in the enable of engine 0's status clock gate. Why
+the cluster bench misses them was not looked into, and they stand as misses.
+
 Each major check was also seen to fail on a design with a fault injected at
 its ports (tag flipped on one beat, ``in_tready`` high during reset, a valid
 dropped while stalled, a status bit flipped, ``rs_valid`` one cycle late, an

@@ -47,4 +47,8 @@ full-pass                  cluster detailed route, ends spread   n/a      n/a   
 full-pass                  engine detailed route, 13 iterations  n/a      n/a      n/a       0        3     n/a
 full-pass                  engine ECO, extracted, SS and FF hold 17.5     0        7.3       0        3     6,503
 full-pass                  engine whole sign-off, SIGNOFF OPEN   17.5     0        7.3       0        3     6,503
+full-pass                  engine routing ECO, stopped in iter 2 n/a      n/a      n/a       0        539   n/a
+full-pass                  cluster final, SS setup and FF hold   54.3     0        -2.6      0        1,365 n/a
+full-pass                  cluster whole sign-off, SIGNOFF FAIL  54.3     0        -2.6      0        1,365 6,651
+full-pass                  engine whole sign-off (sixth), OPEN   17.5     0        7.3       0        3     6,503
 ========================== ===================================== ======== ======== ========= ======== ===== ==========

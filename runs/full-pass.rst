@@ -277,11 +277,185 @@ them.
 On those views the hold ECO (``5_hold``) read setup +54.3 ps at SS and hold
 -17.6 ps at FF, where the early views had given +7.0 ps at global route.
 This is the gap that early views leave. Slower flavours on 87 cells took
-hold to -10.3 ps, and 36 hold cells to -1.6 ps before placement. Its
-incremental route was at 40% of its first iteration (570 markers) after
-25 minutes when it was stopped, because it could not end, with fill,
-extraction and timing after it, before the session closed. So the cluster
-has no final layout, GDS or sign-off run from this pass. The early exit of
-the hold ECO, for a design that already meets its margin, had the same
-``return`` outside a procedure as the later one, and now exits too.
+hold to -10.3 ps, and 36 hold cells to -1.6 ps. The one endpoint left is the
+output port ``in_tready``, which the stage does not buffer.
 
+The first attempt's incremental route was stopped at 40% of its first
+iteration (570 markers after 25 minutes). Every iteration of that route
+works on the markers of the whole layout, so it now runs iteration 0 alone
+(``route_eco_end_iteration 0``), and the stage keeps its placed state
+(``5_hold.placed.odb``) ahead of it. The stage took 4,617 s, 67 minutes of
+it in the router on eight threads, and left 1,365 violations against the
+1,510 that it started from:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0     29      0     13      0      1      0
+   EOL                  0     55      0     25      0     21      0      0      0      0
+   Metal Spacing      124    230      0    165      0     64      0      1      0      0
+   Short                0     43      2     30      2     41      0      0      0      1
+   eolKeepOut           0    300      0     96      0    119      0      3      0      0
+
+Cluster final layout
+--------------------
+
+Fill and GDS (``6_final``, 52 s, 194 MB of GDS with the eight engines),
+extraction (23 s) and timing in each mode and corner, one session apiece,
+followed on ``make -j4 cluster-backend``:
+
+========================================= ======================
+figure (extracted, ``6_timing_*``)        value
+========================================= ======================
+func, SS: setup, hold                     +54.3 ps, +21.8 ps
+func, FF: setup, hold                     +224.6 ps, -2.6 ps
+shift, SS: setup, hold                    +138.0 ps, +35.0 ps
+shift, FF: setup, hold                    +693.7 ps, +5.2 ps
+pins over the slew limit, SS and FF       88 and 49
+register clock arrival at SS              174.9 to 1,098.1 ps
+SLVT share                                331 of 36,567 cells (0.9%)
+========================================= ======================
+
+The hold miss at FF is the one path to ``in_tready``: from
+``u_dispatch.ready_reg`` at the west end, whose clock arrives at 512 ps,
+against the port's budget, which counts from the mean arrival of the
+cluster's registers (624 ps).
+
+The routed picture is ``doc/images/bfd_cluster_route.png``.
+
+Own checks on the final cluster
+-------------------------------
+
+* ``flow/check_targets.tcl`` on the cluster's final database passed its ten
+  targets: die 1,427.00 x 164.16 um, SLVT 0.9%, highest signal wire on M7,
+  609 pins on their edges, engines west to east in one row at R0, widest
+  channel 11.99 um, strip 8.69 to 1, nine chains traced and no flip-flop off
+  them besides the four reset-synchronizer stages.
+* ``scripts/scan_shift.py --level bfd_cluster`` shifted a pattern through
+  all nine chains of the final netlists, the engines' included (lengths
+  7,053, 7,053, 7,053, 7,062, 7,053, 7,053, 7,053, 7,070 and 332; 200 s).
+* ``scripts/flat_timing.py --jobs 2 --threads 4`` timed the cluster flat
+  with its eight engines, each with its own parasitics:
+
+  ============ =============== ==============
+  mode, corner setup WNS (ps)  hold WNS (ps)
+  ============ =============== ==============
+  func, SS     +53.5           +2.0
+  func, FF     +224.5          -2.4
+  shift, SS    +138.0          +31.3
+  shift, FF    +693.7          +5.3
+  ============ =============== ==============
+
+  The functional FF session fails on the ``in_tready`` path above, so the
+  script ended with FLAT TIMING FAIL. The worst hold across an engine's
+  ports is +2.0 ps at SS and +5.1 ps at FF, from
+  ``u_engine0/load_data[99]_reg`` to the channel register west of engine 1.
+  In shift, 45,099 register clock pins behind clock gates with their test
+  enable held at 1 get no clock edge in OpenSTA, so their paths are not
+  timed by this script.
+
+Cluster sign-off, first whole run
+---------------------------------
+
+The first whole run of the cluster (``signoff run signoff/bfd_cluster.toml
+-j 6 --record``, 2 h 4 min, 7,428 s of it in DRC on 487 windows) ended
+SIGNOFF FAIL with 17 checks passed:
+
+.. code-block:: text
+
+   PASS  design, size, placement, grid, bench, parasitics, corners, coverage,
+         constrained, exceptions, sdc, power, ir, gatesim, mutants, goals, lock
+   FAIL  structure    constant_output: 8 constant outputs not listed: status_data[21] ...
+   FAIL  crossings    unlisted/func: 4488 crossings with no [[crossing]] entry
+   FAIL  equiv, rtl   macros: 64 of 1312 macro inputs differ: u_engine7/scan_in[0] ...
+   FAIL  levels       bfd_engine: no run of its own has judged this GDS
+   FAIL  routing      rules/Lef58EolKeepOut/M2: 300 ... (21 of 25 items)
+   FAIL  drc          rule/M4.S.1: 74 ..., rule/M4.AUX.3: 64 ..., rule/M4.S.2: 42 ... (6 rules)
+   FAIL  lvs          shorts: 70 shorts: VDD to VSS to clknet_tap_0 to ld_free[0] ...
+   FAIL  slack        output_hold/func/FF: -0.002649 ns, u_dispatch.ready_reg/QN to in_tready
+   FAIL  clocks       port_skew/func/SS/core_clk: 0.054207 ns (at most 0.05)
+   FAIL  electrical   slew/func/SS: 88 pins over; worst wire1523/A 0.3918 ns (at most 0.32)
+   FAIL  macros       lef/bfd_engine: 11 differences from the LEF that the layout was made with
+   figures: cell_area_um2=6651.2 wire_length_um=7.1945e+05 power_mw=18.233 setup_slack_ns=0.054288 hold_slack_ns=-0.002649
+
+Four of these were the configuration's. It had no entry for the reserved
+status bits, for the FIFO pointers, words and resets between ``core_clk``
+and ``fabric_clk``, or for the engines' scan inputs, which the cluster's own
+chains rewire and which the engines read only in shift. An attempt before
+this run had stopped at once, because the cluster's crossing, corner and
+power checks read a typical view of each hardened block. The engine now
+writes ``bfd_engine_tt.lib`` in a session of its own like its other two
+views. With the entries added, a run of those checks on the same layout
+(``signoff run signoff/bfd_cluster.toml --only
+structure,crossings,equiv,rtl,levels,power,ir -j 8`` into a folder of its
+own, after the engine's sixth run below) passed structure, crossings, equiv
+and rtl, and left ``levels`` open only because the engine's own run is
+OPEN on its pending items. In that run power and IR drop counted each
+engine with the 54.66 mW of its own run, which the whole run had not done
+since the engine's report did not match its GDS: 455.5 mW in all, and a
+static drop of 1.29% on VDD and 1.10% on VSS (limit 1.5%), both estimates.
+
+``levels`` failed because the engine's GDS had been written again, by its
+final stage, after the engine's fifth whole run had judged it. The engine's sixth whole
+run (``signoff run signoff/bfd_engine.toml -j 10 --record``, about 25
+minutes), on the same layout and with the bench's new ``revert`` run, ended
+as the fifth: SIGNOFF OPEN, 25 checks passed, open only on the three router
+markers and the lane-25 slew pins, and the same figures. Mutant 23 is now
+caught, and five engine mutants survive (5, 6, 17, 99 and 104).
+
+The rest are the layout's and stand in ``signoff/pending`` with their
+figures:
+
+* Router markers. 973 of the 1,365 lie in the collector's FIFO span (the
+  east 50 um), 155 in the west 20 um and 237 between. In the west, 28 short
+  markers put engine 0's port nets on M4 shapes of VDD at x = 17 um. These
+  are the landing pads of the via stacks from the rails up to the M5 VDD
+  strap, which stands 0.1 um west of engine 0's pins (engine 0 begins at
+  17.172 um), so every M4 wire into those pins must pass between them. One
+  port net, ``load_tag[2]``, also meets the VSS strap's pads at 14.3 um,
+  which is why LVS finds VDD and VSS joined. The grid needs no strap there.
+* DRC: on the windows drawn, 189 markers in six rules, at the same places.
+* Slew: the 88 pins are the far ends of the M6 wires that cross an engine
+  from one channel to the next; they need repeaters in the channels.
+* Port-register skew: the dispatch's input registers at the west end
+  (``u_dispatch.beat_data[54]_reg``) are clocked 54 ps before the mean
+  over the port registers at both ends of the strip at SS.
+* Hold at ``in_tready``: the hold ECO skips ports.
+* Port buffers: the scan stitching joins each ``scan_out`` to its chain's
+  last flip-flop directly.
+* The engine's abstract: the cluster's database holds the early abstract,
+  whose obstructions end at x = 157.68 um on every layer, where the routed
+  engine's end at 158.033 um. Both sizes and all pins match. Written to the
+  engine's full width in both views, the obstructions would not differ.
+
+In the whole run, power (18.2 mW) and IR drop counted the cluster's own
+cells alone. Both rest on typical-only SRAM views in the engines and are
+estimates.
+
+Engine routing ECO, tried
+-------------------------
+
+A routing ECO was tried on a copy of the engine's build, for the lane-25
+slew pins and the three router markers. It put a BUFx12f repeater halfway
+between the driver and the centre of the loads of each net over the slew
+limit at either corner (two nets: the lane-25 net, and a 71-load net in
+syndrome bank 2 that is 5 ps over at FF alone), took the wires off those
+nets and off the three marker nets, and routed incrementally on eight
+threads. The router's iteration 0 left 633 violations (386 metal spacing on
+M2, 145 on M1), iteration 1 left 539, and iteration 2 stopped with DRT-1231
+on a scan-enable pin in bank 2 that had lost its access point. The script was
+not kept in the flow, and the engine's layout is the one signed off above.
+The next attempt should follow the tool's advice for DRT-1231 (take the wires
+off the nets whose pins lose access too) and run on the engine alone.
+
+Synthesis gave another netlist
+------------------------------
+
+Adding a bench run to the engine's design file is a change of one of
+synthesis's inputs, so the engine was synthesized again, and its netlist
+differed from the one of the same RTL that the layout was made from: 18,123
+lines of ``diff``, in net numbering and in how lane 11's logic is ordered.
+The rebuilt stages up to placement were put back from a copy of the build,
+and the stamp of the design file was brought up to date by hand, since the
+design file's bench runs do not reach synthesis. A rebuild from an empty
+build folder is therefore not byte for byte the layout recorded here.

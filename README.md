@@ -10,18 +10,17 @@ status word per codeword. The target is ASAP7.
 
 ![routed engine](doc/images/bfd_engine_route.png)
 
-The block is **not signed off**. Both levels were built again from an empty
-build folder (`runs/full-pass.rst`). The engine is routed, with 3 router
-markers left at one macro edge, and its fifth whole sign-off run (SIGNOFF OPEN) is recorded
-below; it misses only on those markers and on one long net's slew, both in
-`signoff/pending`. Its setup miss after extraction (-33.5 ps at SS) was
-mended by an ECO that gives the logic on the failing paths faster threshold
-flavours. The cluster was placed again with its end logic spread (placement
-density 0.50, a 45 um collector span), which cut its router's markers after
-three iterations from 6,994 to 1,510. Its ECO stage has run on the routed
-engine's views, and its hold ECO was stopped in its incremental route, so
-the cluster has no final layout or whole sign-off run from this pass (see
-the run record for where the pass stands).
+![routed cluster](doc/images/bfd_cluster_route.png)
+
+The block is **not signed off**. Both levels have a routed database, a GDS
+and a whole sign-off run (`runs/full-pass.rst`). The engine's sixth whole
+run (SIGNOFF OPEN) misses only on 3 router markers at one macro edge and on
+one long net's slew, both in `signoff/pending`. The cluster's first whole
+run has its misses in `signoff/pending` too: 1,365 router markers and the
+shorts among them (some join VDD and VSS at engine 0's west pins), 88 pins
+over the slew limit on the wires across the engines, port-register clock
+skew, one output port 2.6 ps short of hold at FF, the scan outputs without
+port buffers, and a database that holds the engine's early abstract.
 
 The RTL is frozen at commit 4d0e08a ("Reset the FIFOs' write sides from the
 collector's staged reset"). From there on, an RTL change needs a reason from
@@ -31,19 +30,21 @@ a report, a review or a failing test.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| engine clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 ns | setup +17.5 ps at SS, hold +7.3 ps at FF, extracted, after the flavour ECO | fifth whole `signoff run`, `runs/full-pass.rst` |
-| engine sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks pass; open: routing (3 router markers at one macro edge) and electrical (5 pins of one net at 404 ps against 320 ps at SS) | fifth whole `signoff run`, `runs/full-pass.rst` |
-| engine DRC, LVS, IR drop | clean, 1.5% | DRC and LVS pass, IR passes (estimate: typical-only SRAM views); the router's own check finds 3 markers | fifth whole `signoff run` |
-| cluster clocks | 1.0 ns core, 1.25 ns fabric | global route: setup +47.3 ps at SS, hold +7.0 ps at FF, no overflow; engine clock pins 623 to 658 ps after the pin at SS; on the routed engine's views before the hold ECO, hold -17.6 ps at FF | `runs/full-pass.rst` |
+| engine clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 ns | setup +17.5 ps at SS, hold +7.3 ps at FF, extracted, after the flavour ECO | sixth whole `signoff run`, `runs/full-pass.rst` |
+| engine sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks pass; open: routing (3 router markers at one macro edge) and electrical (5 pins of one net at 404 ps against 320 ps at SS) | sixth whole `signoff run`, `runs/full-pass.rst` |
+| engine DRC, LVS, IR drop | clean, 1.5% | DRC and LVS pass, IR passes (estimate: typical-only SRAM views); the router's own check finds 3 markers | sixth whole `signoff run` |
+| cluster clocks | 1.0 ns core, 1.25 ns fabric | extracted final layout: setup +54.3 ps at SS, hold -2.6 ps at FF (the `in_tready` port alone; -17.6 ps before the hold ECO); flat with the engines: setup +53.5 ps, hold -2.4 ps, +2.0 ps across the engines' ports | `runs/full-pass.rst`, `scripts/flat_timing.py` |
+| cluster sign-off | SIGNOFF PASS | SIGNOFF FAIL, 17 checks pass; structure, crossings, equiv and rtl failed on configuration and pass since it was completed; open: routing (1,365 markers), DRC, LVS shorts, slew, port-register skew, hold at `in_tready` (-2.6 ps at FF), scan-out port buffers, the engine's abstract in the database | first whole `signoff run`, `runs/full-pass.rst` |
+| cluster DRC, LVS, IR drop | clean, 1.5% | DRC: 189 markers in six rules on the 487 of 2,431 windows drawn; LVS: 70 shorts, VDD and VSS joined at engine 0's west pins; IR 1.29% on VDD with each engine at its own run's 54.66 mW (estimate: typical-only SRAM views) | first whole `signoff run` and its configuration run, `runs/full-pass.rst` |
 | throughput, 64 lanes | 13,000 MB/s at a mean of at least 4 iterations | 13,288 MB/s at 4.16 iterations | cluster bench `test=workload` |
 | engine size | 52,000 cells at most (twice the plan) | 40,703 synthesized | whole `signoff run` |
 | cluster size | 22,000 cells of its own (sign-off allows 1.5 times in synthesis) | 23,441 synthesized | cluster placement, `runs/cluster-place.rst` |
 | engine utilization | 46% | 46.3% at the floorplan, 48.4% on the final layout (die 159.84 um square) | engine floorplan, `flow/check_targets.tcl` |
 | outline at 46% engine utilization | joins the limits at RTL freeze | engine 159.84 x 159.84 um; cluster 1,427.00 x 164.16 um (core 1,422.68 x 159.84 um) | floorplans |
 | channels between engines | 12 um at most | 11.99 um | cluster floorplan, `flow/check_targets.tcl` |
-| SLVT share | 25% of cells at most | 1.4% engine (final layout), 0.0% cluster at placement | `flow/check_targets.tcl` |
-| routing layers | engine M1-M5, top to M7 | engine routed on M2-M5 | `flow/check_targets.tcl`, whole `signoff run` |
-| scan | full scan, 8 chains an engine, 9 at the top | 8 chains of 764 or 765 flops an engine (6,114), 9 chains at the top | `flow/check_targets.tcl` |
+| SLVT share | 25% of cells at most | 1.4% engine, 0.9% cluster (final layouts) | `flow/check_targets.tcl` |
+| routing layers | engine M1-M5, top to M7 | engine routed on M2-M5, cluster on M2-M7 | `flow/check_targets.tcl`, whole `signoff run` |
+| scan | full scan, 8 chains an engine, 9 at the top | 8 chains of 764 or 765 flops an engine (6,114); 9 chains at the top (7,053 to 7,070 flops through the engines, and 332 on the fabric clock), each shifted on the final netlists | `flow/check_targets.tcl`, `scripts/scan_shift.py` |
 
 Figures from the engine's SRAMs rest on typical-only Liberty views and are
 estimates.
