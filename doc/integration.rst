@@ -1,11 +1,14 @@
 Integration notes
 =================
 
-``bfd_cluster`` is a hard block for the controller's floorplan, a strip about
-1,310 um wide and 150 um high between the NAND channel sequencers (west) and
-the buffer manager (east). You receive it as GDS, an abstract LEF, Liberty
-timing views for the slow and fast corners, the final netlist, SPEF and the
-SDC of each mode.
+``bfd_cluster`` is a hard block for the controller's floorplan, a strip
+1,427.004 um wide and 164.16 um high between the NAND channel sequencers
+(west) and the buffer manager (east). You receive it as GDS, an abstract LEF,
+Liberty timing views for the slow, typical and fast corners, the final
+netlist, SPEF and the SDC of each mode. ``make cluster-backend`` writes them
+under ``build/bfd_cluster/`` (``6_final.gds``, ``bfd_cluster.lef``,
+``bfd_cluster_ss.lib``, ``bfd_cluster_tt.lib``, ``bfd_cluster_ff.lib``,
+``6_final.v``, ``6_final.spef``).
 
 Placement and pins
 ------------------

@@ -109,13 +109,14 @@ $(ENGINE)/views_match.txt: $(ENGINE)/bfd_engine_grt.lef $(ENGINE)/bfd_engine.lef
 EARLY_VIEWS = $(ENGINE)/bfd_engine_grt.lef $(ENGINE)/bfd_engine_grt_ss.lib $(ENGINE)/bfd_engine_grt_ff.lib
 CLUSTER_VIEWS = $(ENGINE)/bfd_engine.lef $(ENGINE)/bfd_engine_ss.lib $(ENGINE)/bfd_engine_ff.lib \
     $(ENGINE)/views_match.txt
-.PHONY: cluster-cts cluster-route cluster-final cluster-timing cluster-backend
+.PHONY: cluster-cts cluster-route cluster-final cluster-timing cluster-views cluster-backend
 cluster-cts: $(CLUSTER)/4_cts.odb
 cluster-route: $(CLUSTER)/5_route.odb
 cluster-final: $(CLUSTER)/6_final.gds
 cluster-timing: $(CLUSTER)/6_timing_func_ss.setup.rpt $(CLUSTER)/6_timing_func_ff.setup.rpt \
     $(CLUSTER)/6_timing_shift_ss.setup.rpt $(CLUSTER)/6_timing_shift_ff.setup.rpt
-cluster-backend: cluster-timing doc/images/bfd_cluster_route.png
+cluster-views: $(CLUSTER)/bfd_cluster_ss.lib $(CLUSTER)/bfd_cluster_ff.lib $(CLUSTER)/bfd_cluster_tt.lib
+cluster-backend: cluster-timing cluster-views doc/images/bfd_cluster_route.png
 
 $(eval $(call stage,bfd_cluster,4_cts,4_cts.odb,\
     $(CLUSTER)/3_place.odb flow/cts_cluster.tcl flow/clock.tcl flow/fences.tcl flow/settings/bfd_cluster/floorplan.tcl \
@@ -158,6 +159,17 @@ $(eval $(call stage,bfd_cluster,6_timing_shift_ss,6_timing_shift_ss.setup.rpt,$(
     BLOCK_VIEW=final CORNER=ss MODE=shift $(BACKEND_OPENROAD) flow/timing.tcl))
 $(eval $(call stage,bfd_cluster,6_timing_shift_ff,6_timing_shift_ff.setup.rpt,$(call CLUSTER_TIMING_INPUTS,shift),\
     BLOCK_VIEW=final CORNER=ff MODE=shift $(BACKEND_OPENROAD) flow/timing.tcl))
+
+# the cluster's abstract and one timing model a corner, for the chip's floorplan
+CLUSTER_VIEW_INPUTS = $(CLUSTER)/6_final.odb $(CLUSTER)/6_final.spef flow/abstract.tcl $(CLUSTER_VIEWS) \
+    $(ENGINE)/bfd_engine_tt.lib $(call CORNERS_OPEN,bfd_cluster)
+$(eval $(call stage,bfd_cluster,6_views_ss,bfd_cluster_ss.lib,$(CLUSTER_VIEW_INPUTS),\
+    BLOCK_VIEW=final CORNER=ss $(BACKEND_OPENROAD) flow/abstract.tcl))
+$(eval $(call stage,bfd_cluster,6_views_ff,bfd_cluster_ff.lib,$(CLUSTER_VIEW_INPUTS),\
+    BLOCK_VIEW=final CORNER=ff $(BACKEND_OPENROAD) flow/abstract.tcl))
+$(eval $(call stage,bfd_cluster,6_views_tt,bfd_cluster_tt.lib,$(CLUSTER_VIEW_INPUTS),\
+    BLOCK_VIEW=final CORNER=tt $(BACKEND_OPENROAD) flow/abstract.tcl))
+$(CLUSTER)/bfd_cluster.lef: $(CLUSTER)/bfd_cluster_ss.lib ;
 
 doc/images/bfd_cluster_route.png: $(CLUSTER)/6_final.odb flow/route_image.tcl
 	mkdir -p $(@D)

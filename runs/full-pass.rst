@@ -321,7 +321,10 @@ The hold miss at FF is the one path to ``in_tready``: from
 against the port's budget, which counts from the mean arrival of the
 cluster's registers (624 ps).
 
-The routed picture is ``doc/images/bfd_cluster_route.png``.
+The routed picture is ``doc/images/bfd_cluster_route.png``. The cluster's
+own abstract and its timing views for the slow, typical and fast corners,
+each in a session of its own, are written by ``make cluster-views`` (72 to
+81 s each), which ``cluster-backend`` now includes.
 
 Own checks on the final cluster
 -------------------------------
@@ -396,9 +399,9 @@ since the engine's report did not match its GDS: 455.5 mW in all, and a
 static drop of 1.29% on VDD and 1.10% on VSS (limit 1.5%), both estimates.
 
 ``levels`` failed because the engine's GDS had been written again, by its
-final stage, after the engine's fifth whole run had judged it. The engine's sixth whole
-run (``signoff run signoff/bfd_engine.toml -j 10 --record``, about 25
-minutes), on the same layout and with the bench's new ``revert`` run, ended
+final stage, after the engine's fifth whole run had judged it. The engine's
+sixth whole run (``signoff run signoff/bfd_engine.toml -j 10 --record``,
+about 25 minutes), on the same layout and with the bench's new ``revert`` run, ended
 as the fifth: SIGNOFF OPEN, 25 checks passed, open only on the three router
 markers and the lane-25 slew pins, and the same figures. Mutant 23 is now
 caught, and five engine mutants survive (5, 6, 17, 99 and 104).
@@ -413,7 +416,8 @@ figures:
   strap, which stands 0.1 um west of engine 0's pins (engine 0 begins at
   17.172 um), so every M4 wire into those pins must pass between them. One
   port net, ``load_tag[2]``, also meets the VSS strap's pads at 14.3 um,
-  which is why LVS finds VDD and VSS joined. The grid needs no strap there.
+  so the shorts join VDD and VSS, as LVS reports. Keeping those straps, or
+  their via stacks, clear of engine 0's pin edge is the fix to try.
 * DRC: on the windows drawn, 189 markers in six rules, at the same places.
 * Slew: the 88 pins are the far ends of the M6 wires that cross an engine
   from one channel to the next; they need repeaters in the channels.
@@ -445,8 +449,9 @@ threads. The router's iteration 0 left 633 violations (386 metal spacing on
 M2, 145 on M1), iteration 1 left 539, and iteration 2 stopped with DRT-1231
 on a scan-enable pin in bank 2 that had lost its access point. The script was
 not kept in the flow, and the engine's layout is the one signed off above.
-The next attempt should follow the tool's advice for DRT-1231 (take the wires
-off the nets whose pins lose access too) and run on the engine alone.
+The next attempt should also take the wires off the nets whose pins lose
+their access points, as 'signoff help closing' advises for DRT-1231, and run
+on the engine alone.
 
 Synthesis gave another netlist
 ------------------------------
