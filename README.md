@@ -22,6 +22,11 @@ over the slew limit on the wires across the engines, port-register clock
 skew, one output port 2.6 ps short of hold at FF, the scan outputs without
 port buffers, and a database that holds the engine's early abstract.
 
+The layouts and figures come from the flow at commit 8d51f7f (the engine's
+layout is unchanged since a415dde). The cluster's whole run came before the
+sign-off configuration's entries of commit a601cb5, and the checks that they
+concern were run again with them (see the run record).
+
 The RTL is frozen at commit 4d0e08a ("Reset the FIFOs' write sides from the
 collector's staged reset"). From there on, an RTL change needs a reason from
 a report, a review or a failing test.
