@@ -279,6 +279,15 @@ proc repair_parasitics {name} {
 }
 set cells_before [llength [$block getInsts]]
 
+# The hold repair's cells and its extra arguments, where the level's settings give them (grt_hold_cells,
+# grt_hold_args); by default every hold cell and no argument.
+if {![info exists grt_hold_cells]} {
+    set grt_hold_cells $hold_cells
+}
+if {![info exists grt_hold_args]} {
+    set grt_hold_args {}
+}
+
 # Lock the clock trees' buffers and gates where the level asks for it. Legalizing a round's new cells otherwise nudges a
 # clock delay buffer, and the incremental route then takes its net, a spine hop across an engine, out of its
 # crowded channel and round the engine's top edge (260 ps of slew at the next spine buffer on the cluster).
@@ -307,11 +316,11 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
     repair_parasitics $out/5_grt.repair
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$repair_design_args
     repair_timing -setup -setup_margin $setup_margin
-    unset_dont_use $hold_cells
+    unset_dont_use $grt_hold_cells
     set_opt_config -disable_buffer_pruning true
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin {*}$grt_hold_args
     reset_opt_config
-    set_dont_use $hold_cells
+    set_dont_use $grt_hold_cells
     # Let new cells join the fence where they stand, since the fences cover every row.
     if {[llength [$block getRegions]]} {
         join_fences

@@ -41,3 +41,12 @@ set held_clock_layer M6
 set held_detour_margin 2.0
 set held_row_half_height 0.6
 set held_reroute_passes 3
+
+# hold repair at global route
+# The input ports into u_dispatch.beat_data have a narrow window: the input budget counts from the mean clock
+# arrival, and 5% OCV on 1.1 ns of tree without common-path credit costs about 110 ps of setup at SS and 70 ps of
+# hold at FF. One HB4xp67 (about 88 ps at SS, 35 ps at FF) filled it, and the repair took setup from +12.1 to
+# -20.0 ps. The two smaller hold cells, and a setup margin that the hold repair keeps, gave -1.2 ps at SS on one
+# path and +7.6 ps of hold at FF.
+set grt_hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
+set grt_hold_args {-setup_margin 30}
