@@ -4,10 +4,10 @@
 # cluster, each into a folder of its own, and then the project's own checks on the final netlists and layouts.
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: signoff signoff-engine signoff-cluster signoff-own
+.PHONY: signoff signoff-engine signoff-cluster signoff-own signoff-eco-engine signoff-eco-cluster signoff-eco-own
 
-signoff: signoff-engine signoff-cluster signoff-own
-	@echo "== sign-off runs and own checks done"
+signoff: signoff-engine signoff-cluster signoff-own signoff-eco-engine signoff-eco-cluster signoff-eco-own
+	@echo "== sign-off runs and own checks of both revisions done"
 
 signoff-engine: engine-backend
 	signoff run signoff/bfd_engine.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bfd_engine
@@ -27,3 +27,16 @@ signoff-own: engine-backend cluster-backend
 	python3 scripts/scan_shift.py --level bfd_cluster
 	LEVEL=bfd_engine DATABASE=6_final.odb $(OPENROAD) flow/check_targets.tcl
 	LEVEL=bfd_cluster BLOCK_VIEW=final DATABASE=6_final.odb $(OPENROAD) flow/check_targets.tcl
+
+# revision B: the ECO stages on the final revision A layouts, their sign-off runs and own checks
+signoff-eco-engine: engine-eco-timing engine-eco-views signoff-engine
+	signoff run signoff/bfd_engine_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bfd_engine_eco
+
+signoff-eco-cluster: cluster-eco-timing cluster-eco-views signoff-cluster signoff-eco-engine
+	signoff run signoff/bfd_cluster_eco.toml -j $(CLUSTER_SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bfd_cluster_eco
+
+signoff-eco-own: eco-checks engine-eco-timing cluster-eco-timing
+	python3 scripts/flat_timing.py --jobs 2 --threads 4 --out $(BUILD)/flat_timing_eco \
+	    --engine-netlist $(ENGINE_ECO)/6_final.v --engine-spef $(ENGINE_ECO)/6_final.spef \
+	    --cluster-netlist $(CLUSTER_ECO)/6_final.v --cluster-spef $(CLUSTER_ECO)/6_final.spef \
+	    --constraints constraints/bfd_cluster_eco.{mode}.sdc
