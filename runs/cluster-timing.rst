@@ -443,3 +443,39 @@ extracted again. The wide M6 rule has not been
 through the detailed router, whose convergence on this layout is still
 open, and the kit's capacitance is taken for the wider wire. The hold ECO's
 change was run on a copy of the last layout without its detailed route.
+
+Input ports into the dispatch, at global route
+----------------------------------------------
+
+With every fix in the main build, global route gave setup -20.0 ps at SS
+(TNS -289.7 ps), all on ``in_tdata`` into ``u_dispatch.beat_data``. Before
+its repair the same database stood at +12.1 ps of setup and -8.1 ps of hold
+at FF on 678 endpoints, the same registers. The input budget counts from the
+registers' mean clock arrival, which the reference pin carries without
+common-path credit, so the 5% OCV on a tree of about 1.1 ns costs these paths
+about 110 ps of setup at SS and 70 ps of hold at FF. The data path must
+therefore fall within a window of about 40 ps at FF, and the repair filled it
+with one HB4xp67 a path (88 ps at SS, about 35 ps at FF):
+
+.. code-block:: text
+
+   hold10629/Y (HB4xp67_ASAP7_75t_L)     87.89   1653.74 v
+   ...
+   -19.99   slack (VIOLATED)   in_tdata[241] -> u_dispatch.beat_data[241]_reg/D
+
+The hold repair of the global route stage now takes the two smallest hold
+cells and keeps a setup margin of 30 ps (level settings ``grt_hold_cells``
+and ``grt_hold_args``). Two copies of the stage were run from the same clock
+tree database:
+
+=========================================== ============ ============ =========
+global route repair                         SS setup     FF hold      cells
+=========================================== ============ ============ =========
+all four hold cells, no setup margin        -20.0 ps     +7.7 ps      679
+all four hold cells, setup margin 30 ps     +9.3 ps      -2.1 ps      540
+HB1xp67 and HB2xp67, setup margin 30 ps     -1.2 ps      +7.6 ps      685
+=========================================== ============ ============ =========
+
+The third is in the flow. Its one setup miss (``in_tdata[215]`` into
+``beat_data[215]``, -1.2 ps) is left to the ECO stage's flavour swaps after
+extraction. The detailed route was started from it.
