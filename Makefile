@@ -135,3 +135,4 @@ include flow/backend.mk
 include flow/check.mk
 include flow/signoff.mk
 include flow/revb.mk
+include flow/handoff.mk

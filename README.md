@@ -109,6 +109,16 @@ their own checks, and `signoff/bfd_engine_eco.toml` and
 `signoff/bfd_cluster_eco.toml` sign them off. `make signoff` does not yet run
 the revision B stages.
 
+    make handoff
+
+collects the hand-off views of both levels and both revisions (GDS, LEF,
+Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode) into
+`build/handoff/LEVEL/A/` and `build/handoff/LEVEL/B/`, each with a
+`MANIFEST`. It reads the final layouts as files and stops, naming the target
+that builds them, where one is missing; `doc/integration.rst` describes the
+views. The engine's revision A is the only set whose final layout exists so
+far.
+
 The project's own checks:
 
 | script | checks |
@@ -117,6 +127,7 @@ The project's own checks:
 | `scripts/scan_shift.py` | shifts a pattern through every scan chain of each level's final netlist |
 | `scripts/flat_timing.py` | times the cluster flat with its eight engines, each netlist with its own parasitics and every clock gate passing the clock, in each mode at each corner, and fails on negative slack or on a register clock pin without a clock |
 | `flow/check_targets.tcl` | utilization, channel widths, pin edges, macro orientation, SLVT share, routing layers and scan chains on each final database |
+| `scripts/handoff.py` | checks each hand-off view before it is collected (GDS header and top cell, LEF macro, Liberty library and corner, netlist module, SPEF design, SDC budgets from a register's clock pin and without the sign-off helper) and writes the manifest |
 
 The SDC does not limit the slew on clock paths, so no clock-slew script is
 part of it; the sign-off command's own clock-slew check applies.
