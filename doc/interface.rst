@@ -141,13 +141,13 @@ memory held.
 Code-table word ``w`` describes pairs ``4w`` to ``4w+3``. Pair ``4w+q`` takes
 bits ``64q`` to ``64q+63`` of the word:
 
-========= =============================================================
-bits      field (relative to 64q)
-========= =============================================================
-4k+3:4k   ``R[k][2p]`` = ``R[k][2p+1]``, bank ``k`` = 0 to 3; values 10 to 15 are not allowed
+============ ======================================================================
+bits         field (relative to 64q)
+============ ======================================================================
+4k+3:4k      ``R[k][2p]`` = ``R[k][2p+1]``, bank ``k`` = 0 to 3; values 10 to 15 are not allowed
 21+6k:16+6k  ``s[k][2p]``
 45+6k:40+6k  ``s[k][2p+1]``
-========= =============================================================
+============ ======================================================================
 
 Output stream and status
 ------------------------
@@ -264,6 +264,8 @@ Chain ``k`` (0 to 7) runs west to east: through the dispatch's and channel
 on to engine 7 and the collector's core-domain registers. Chain 8 holds the
 fabric-domain registers. In the RTL the engines' scan ports are already
 chained, engine 0 first, but no register is stitched, so ``scan_out`` is 0.
+In the layout every ``scan_out`` leaves through an AND gate with
+``test_mode``, so it is 0 whenever ``test_mode`` is low.
 
 Engine ports
 ------------
@@ -339,3 +341,29 @@ revision B, convergence after column ``c`` of iteration ``i``      ``337 + 320i 
 
 A codeword loaded while the engine is busy starts its decode one cycle after
 the previous decode has ended, at the earliest.
+
+Revision B at the ports
+-----------------------
+
+Revision B keeps every port, format, field position and ordering rule of
+revision A. A testbench for revision A verifies revision B
+with these changes, each given above where its rule stands:
+
+=================================== =====================================================
+what differs                        where the rule is given
+=================================== =====================================================
+a converged decode ends after the   `Decoding`_, and the decode time ``D`` in
+first column that leaves the        `Engine ports`_
+syndrome zero
+bit 8 of the register beat turns    `Configuration packet`_
+the early stop off
+bit 27 of the cluster's status word `Output stream and status`_
+marks a read refresh
+=================================== =====================================================
+
+Because the early stop changes only when a result is ready, every result
+word and every status field but bit 27 equals revision A's for the same
+codeword, configuration and seed. The order in which codewords leave the
+cluster can differ, since results leave in the order the engines finish
+them. A testbench should therefore match results by tag, as it must in
+revision A too. Within one engine, results still leave in load order.

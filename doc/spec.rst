@@ -15,13 +15,13 @@ throughput, floorplan and clocking.
 Levels
 ------
 
-========== ============== ====================== ============ ===================
-level      module         instances              clocks       planned cells
-========== ============== ====================== ============ ===================
-engine     ``bfd_engine`` ``u_engine0`` to ``7`` ``core_clk`` 40,000 each
-cluster    ``bfd_cluster`` one                   ``core_clk``, 23,000 own
-                                                 ``fabric_clk``
-========== ============== ====================== ============ ===================
+========== =============== ====================== ============== ===================
+level      module          instances              clocks         planned cells
+========== =============== ====================== ============== ===================
+engine     ``bfd_engine``  ``u_engine0`` to ``7`` ``core_clk``   40,000 each
+cluster    ``bfd_cluster`` one                    ``core_clk``,  23,000 own
+                                                  ``fabric_clk``
+========== =============== ====================== ============== ===================
 
 The engine is hardened once and placed eight times. The sign-off modes are
 ``func`` and ``shift`` at both levels.
@@ -266,8 +266,128 @@ the tag and ``out_tlast``, into a 16-entry asynchronous FIFO to
 FIFO when the codeword's first word arrives, before its first beat is
 written. Both FIFOs use Gray pointers through ``bfd_sync``.
 
-Clocks, resets and modes
-------------------------
+Floorplan
+---------
+
+The cluster is a strip of eight engines in one row between the dispatch at
+the west end and the collector at the east end. The input stream's pins are
+on the west edge, the output and status pins on the east edge, and neither
+long edge has pins. Every engine is placed R0, so its pins face the channel
+to its west, where its load-bus and collection-chain stages stand. The
+engines route on M1 to M5 and keep their supply straps on M5. The cluster
+routes the load bus, the collection chain and the clock spine over the
+engines on M6 and M7.
+
+The sizes below are those that the floorplan stages print, from the build of
+the engine and cluster closure runs.
+
+Engine outline
+~~~~~~~~~~~~~~
+
+The engine's outline follows from its area at the planned utilization of
+46%. The floorplan stage adds the synthesized cells (5,437 um2), the area
+that scan adds when every flip-flop becomes a scan flip-flop (446 um2), the
+six macros (5,208 um2) and the taps that the rows will need (about
+139 um2). These 11,230 um2 at 46% need 24,413 um2, a square of 156.2 um. The
+side is rounded to a multiple of 2.16 um, the step at which the rows and the
+macros' M4 pins share a grid, which gives a core of 155.52 um square at
+46.4%. A margin of 2.16 um on every side makes the die 159.84 um square. The
+plan's 147 um assumed 4,700 um2 of cells.
+
+Engine macros
+~~~~~~~~~~~~~
+
+============================ ================= =============== ================== ===========
+macro                        instances         size (um)       lower left (um)    orientation
+============================ ================= =============== ================== ===========
+``fakeram_256x128``          channel buffers   16.72 x 84.00   (2.160, 2.160),    MY, R0
+                             0 and 1                           (34.884, 2.160)
+``fakeregfile_128x64``       decisions 0 to 2  8.36 x 33.60    (149.320, 10.800), R0
+                                                               (149.320, 62.640),
+                                                               (149.320, 114.480)
+``fakeram7_64x256``          code table        33.25 x 46.80   (53.784, 110.880)  R0
+============================ ================= =============== ================== ===========
+
+The channel buffers stand in the south-west corner with their pin edges
+facing each other across a 16 um channel, so the western one is mirrored.
+That channel holds the channel register, where the read data of both macros
+(2 x 128 bits) meet. Both misses that the engine's last sign-off run left
+open lie in this channel: six D pins of the channel register over the slew
+limit, and one of its clock pins. The channel needs more room, or buffers
+for those wires, in a next floorplan. The decision macros stand
+on the east edge, pins facing the lanes. The height left by three macros,
+155.52 - 3 x 33.60 = 54.72 um, is spread evenly: 18.24 um between
+neighbours and half of that at the ends, each place rounded to 2.16 um. The
+code table stands on the north edge, 2.16 um east of the channel buffers,
+facing the sequencer. The lanes and the syndrome banks fill the core between
+them as 64 bit slices, with the rotators as the network across the slices.
+
+Rows are cut 1.08 um round every macro. The floorplan also keeps M2 to M4
+clear in a 0.27 um strip along each macro edge that carries no pins, where
+the router had left markers. Those strips guide the router only and are
+taken out of the final layout.
+
+Every engine pin is on M4 on the west edge, between the top of the channel
+buffers and the top of the die (87.24 to 159.84 um), at least two tracks
+apart. The clock pin stands within 1 um of the middle of that span
+(123.54 um), so that the cluster's spine can run past every engine at one
+height.
+
+Cluster outline
+~~~~~~~~~~~~~~~
+
+Each span is rounded to the 0.054 um site. The channels are rounded down, so
+that they stay under the specification's 12 um.
+
+=========================== ============ ===================================================
+span                        width (um)   holds
+=========================== ============ ===================================================
+dispatch and channel 0      15.012       dispatch, engine 0's stages, core reset synchronizer
+engine (x 8)                159.84       one engine
+channel 1 to 7 (x 7)        11.988       the stages of the engine east of it
+collector                   45.036       collector, both FIFOs, fabric reset synchronizer
+=========================== ============ ===================================================
+
+The core is 15.012 + 8 x 159.84 + 7 x 11.988 + 45.036 = 1,422.684 um wide
+and 159.84 um high, the engine's height. With the 2.16 um margin the die is
+1,427.004 um by 164.16 um (8.7 to 1). The plan's 1,310 um by 150 um assumed
+147 um engines.
+
+The end spans are sized by their logic. The collector and its FIFOs place
+2,604 um2, which filled 46% of the plan's 35 um span and left the detailed
+router over 4,500 markers there, most in the data FIFO's read multiplexers.
+At 45 um they fill 36%. The dispatch places 1,003 um2 in its 15 um. A
+channel's stages synthesize to about 170 um2 (1,340 cells), so its width
+serves the wiring: the 335 signal pins of each engine leave its west edge on
+M4 and climb to M6 inside the channel. No cell stands within 2.052 um of an
+engine's pin edge (2 um rounded up to the site), and no supply strap within
+4 um.
+
+Power grid
+~~~~~~~~~~
+
+============ ================== ================================================================
+level        layer              straps
+============ ================== ================================================================
+engine       M1, M2             rails on every row
+engine       M5                 0.12 um, VDD and VSS 2.7 um apart, pitch 5.4 um; the engine's
+                                supply pins
+cluster      M1, M2             rails on every row
+cluster      M5                 0.12 um pairs at a 5.4 um pitch in each span: 2 in the dispatch
+                                span, 1 in each channel, 8 in the collector's span, kept 4 um
+                                from each pin edge and 1 um from the other edge
+cluster      M6                 0.288 um at a 5.4 um pitch along the whole strip, joined to the
+                                engines' M5 straps
+cluster      M7                 0.544 um at a 10.8 um pitch; the cluster's supply pins
+============ ================== ================================================================
+
+The M6 to M7 vias use a cut pitch of 0.078 um, because the grid generator's
+default breaks the kit's via spacing. The grid stage fails when a strap via
+on M3 to M5 lies nearer an engine's pin edge than 4 um, since its landing
+pads would stand among the engine's port wires.
+
+Clocking
+--------
 
 ``core_clk`` runs at 1.0 GHz and ``fabric_clk`` at 800 MHz, asynchronous to
 each other. In the ``shift`` mode both carry the 100 MHz scan clock, and
@@ -275,36 +395,142 @@ each other. In the ``shift`` mode both carry the 100 MHz scan clock, and
 ``bfd_clock_gate`` instances (the kit's ICG) with their test enable on
 ``scan_en``.
 
+Margins
+~~~~~~~
+
+=================================== ======================= =================================
+margin                              value                   where
+=================================== ======================= =================================
+setup uncertainty                   30 ps (``fabric_clk``   every mode and corner
+                                    25 ps)
+hold uncertainty                    8 ps                    every mode and corner
+on-chip variation                   5% early and late, on   every corner
+                                    cells and wires
+macro derate                        10% early and late      the typical-only SRAM views
+flow's setup margin                 20 ps                   repair at placement, tree and
+                                                            global route
+flow's hold margin                  10 ps                   the same
+=================================== ======================= =================================
+
+At 1.0 ns the setup uncertainty leaves 970 ps. The late derate lengthens a
+path of 900 ps at SS by 45 ps, and where the launch and capture clocks part
+at the root, it also takes 10% of the clock latency from the check: about
+36 ps in the engine, whose registers are clocked about 363 ps after its pin
+at SS. The flow repairs setup to 20 ps beyond the constraints, as a reserve
+for the step from estimated to extracted parasitics. It repairs hold to
+10 ps, because the cluster's flat timing reads hold inside an engine 4 to
+6 ps worse than the engine does alone.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every budget counts from the mean clock arrival at the level's registers.
+The table gives the part that the constraints leave outside the block and
+the part left inside it after the setup uncertainty.
+
+======================================= ========== ========= ============ ===========
+ports                                   clock      period    outside      inside
+======================================= ========== ========= ============ ===========
+``in_*`` inputs, ``scan_in[0:7]``,      core       1,000 ps  400 ps       570 ps
+``scan_en``, ``test_mode``
+``in_tready``, ``scan_out[0:7]``        core       1,000 ps  400 ps       570 ps
+``out_*``, ``scan_out[8]``              fabric     1,250 ps  550 ps       675 ps
+``out_tready``, ``scan_in[8]``          fabric     1,250 ps  550 ps       675 ps
+``status_data``, ``status_valid``       fabric     1,250 ps  500 ps       725 ps
+``status_ready``                        fabric     1,250 ps  500 ps       725 ps
+engine ports                            core       1,000 ps  600 ps       370 ps
+every port in the ``shift`` mode        scan       10 ns     4 ns (6 ns   5,970 ps
+                                                             engine)      (3,970 ps)
+======================================= ========== ========= ============ ===========
+
+Every engine port is registered inside the engine, and its partner register
+stands in the channel to the west, less than 12 um from the pin edge. The
+engine's 370 ps cover its port buffer and the wire to its register. The
+600 ps outside cover the channel register's clock-to-output, its short wire
+and the skew between the channel's clock and the engine's. A register whose
+clock arrives earlier than the mean has that much less of its budget, so the
+port registers of each level are kept within 50 ps of the mean.
+
+The reset pins carry no budget. They are asserted asynchronously and are
+bounded at 2 ns to their synchronizers, well inside the 10 ns minimum reset
+pulse, with no hold check. The FIFO pointers are bounded at one core period
+to their synchronizers, and the FIFO words at one fabric period to the read
+registers.
+
+Engine clock tree
+~~~~~~~~~~~~~~~~~
+
+A BUFx16f beside the pin drives the tree, because the pin's own driver could
+not drive the wire to the core's middle within the clock slew limit. Below
+it the tree builder uses BUFx12f at a slew target of 50 ps, estimated on M5.
+The macros' clock pins are taken off the clock while the tree is built, and
+each macro then gets a BUFx16f of its own, fed from a few levels above the
+nearest register leaf, because a macro clock pin loads its buffer like some
+forty registers. Each clock-gate group, each macro and the ungated registers
+are then delayed with BUFx4f cells (about 17 ps each) until they meet.
+
+================================ ================ ================ ================
+engine clock, final layout       SS               TT               FF
+================================ ================ ================ ================
+mean register arrival            363.3 ps         270.7 ps         219.4 ps
+clock tree paths (timing model)  309.9 to 441.1   230.7 to 332.2   186.5 to 271.6
+                                 ps               ps               ps
+================================ ================ ================ ================
+
+Figures are from the engine's seventh whole sign-off run and its views. Its
+port registers lie within 43.2 ps of the mean.
+
+Cluster clock spine
+~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` enters at the middle of the west edge. A BUFx16f at the pin
+feeds a spine of BUFx16f buffers, one in the middle of each of the nine
+spans, each driving the next across one engine (171.8 um) on M6 at the
+height of the engines' clock pins. The spine is estimated with M7's
+resistance and capacitance, which gives about 67 ps a hop, as routed hops
+took 66 to 70 ps once no M6 was held back.
+
+The spine is folded. The spans east of the middle take their taps from the
+spine itself, and the four western spans from a return spine that leaves it
+at span 4 and runs back west 26 um higher, above the engines' pins. Every
+span then passes between four and eight hops, and the dispatch's port
+registers at the west end pass as many as the collector's at the east end.
+With the taps straight on a spine from the west, the west end met the mean
+arrival at SS alone, since wire delay does not scale with the corner, and at
+FF it came about 120 ps early.
+
+Each span's tap (BUFx16f) drives its engine's clock pin and the root of the
+channel's branch. The taps are delayed to the latest of them, and then each
+branch and each clock-gate group of the cluster's own registers to that
+arrival plus the engine's own clock latency, so that the cluster's registers
+are clocked with the engines' registers. Eight hops of about 67 ps, the pin
+buffer, the tap and the balancing buffers bring the engines' pins to about
+690 ps at SS, and the engine's 398.5 ps (read from its early view at the
+clock tree stage) put the register target at 1,087.8 ps:
+
+================================================= ==================
+cluster clock at SS, closure build                value
+================================================= ==================
+engine clock pins, clock tree stage               689.3 ps (latest)
+register target, clock tree stage                 1,087.8 ps
+engine clock pins, global route                   734 to 756 ps
+mean register arrival, global route               1,090.2 ps
+worst slew on the spine, global route             162.2 ps
+================================================= ==================
+
+``fabric_clk`` enters at the middle of the east edge and clocks only the
+collector's span, through a tree that the tree builder makes whole. Its mean
+register arrival was 205.7 ps at SS in the cluster's first whole sign-off
+run.
+
+Resets and crossings
+~~~~~~~~~~~~~~~~~~~~
+
 Each domain has one ``bfd_reset_sync``. Every other flip-flop takes the
 synchronized reset as a synchronous input, because no scan flip-flop of the
 kit has a reset pin. The port handshakes ``in_tready``, ``out_tvalid`` and
 ``status_valid`` are ANDed with the synchronized reset. The only crossings are
 the two FIFOs and the resets.
-
-Floorplan
----------
-
-The cluster is a strip of 1,427 um by 164 um (8.7 to 1), longer than the
-plan's 1,310 um by 150 um because each engine is 159.84 um square.
-From west to east it holds
-the dispatch (15 um), the eight engines with 12 um channels between
-them, and the collector and FIFOs (45 um). The collector's span is wider
-than the plan's 35 um because its FIFOs fill 46% of 35 um, which left the
-placer no room to spread them below the cluster's placement density. The input stream's pins are
-on the west edge, the output and status pins on the east edge, and neither
-long edge has pins. Engine rows are all R0, so every engine's pins face the
-channel to its west. The top routes the load bus, the collection chain and
-the clock trunk over the engines on M6 and M7.
-
-Each engine is 159.84 um square, which gives 46% utilization with its macros
-counted: 5,857 um2 of cells with scan, against the plan's 4,700, and 5,208 um2
-of macros. The plan's 147 um assumed the smaller cell area. The two
-channel buffers sit in the south-west corner with their pins facing a channel
-that holds their interface registers. The three decision macros stand in a
-column on the east edge, facing the lanes. The code table sits north-west,
-beside the sequencer. The core between them is bit-sliced: 64 slices, with the
-rotators as the network across slices. Engines route on M1 to M5 and the top
-up to M7.
 
 Revision B
 ----------
