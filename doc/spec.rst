@@ -710,3 +710,15 @@ load enable and hold of ``refresh_iterations``, a five-bit comparator and
 the marking OR in front of the status FIFO, and the two gates that split bit
 27 from bit 25 behind it. The comparator lies on the path from channel 7's
 collection stage, across engine 7, to the FIFO entries.
+
+Revision B keeps revision A's floorplan, pins, macros, power grid and clock
+tree. Each level's placement holds 26 spare cells for the change (six
+NAND2, six NOR2, six INV, four XOR2 and four AO22, inputs tied low), placed
+at the centre of the engine's stop control and of the cluster's status FIFO
+entries. The new flip-flops hang on existing leaves of the tree: the
+engine's on the register beat's gated leaf, the cluster's on the status
+FIFO's write-pointer leaf, which no clock gate lies behind. Each joins the
+scan chain of a register on its leaf, just ahead of it. On the earlier
+layouts of the ECO runs that was chain 6 of every engine and chain 4 of the
+cluster, and the changes used 5 spares in the engine and 15 in the
+cluster.
