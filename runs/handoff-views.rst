@@ -58,6 +58,23 @@ Constraints and parasitics
 parasitics read for each, turns every port budget into a delay from a named
 register's clock pin: 668 such lines in the engine's functional file and
 1,210 in the cluster's shift file, and none that calls the sign-off helper.
+Written again after a change to the script's messages, both engine files
+came out byte for byte the same.
+
+The engine's written files were read back in sessions of one corner each,
+in place of the committed constraints, on the same layout and parasitics:
+
+=============================== ============================ ==========================
+engine, extracted               committed SDC (``6_timing``) written SDC
+=============================== ============================ ==========================
+func, SS: setup, hold           +47.1 ps, +19.8 ps           +46.9 ps, +19.8 ps
+func, FF: setup, hold           +208.0 ps, +5.3 ps           +208.0 ps, +5.3 ps
+shift, FF: setup, hold          +3,801.0 ps, +7.7 ps         +3,801.1 ps, +7.7 ps
+=============================== ============================ ==========================
+
+The 0.2 ps at SS come from the reference register, which the written file
+takes nearest the mean at all three corners, where a session of one corner
+takes it nearest at that corner.
 
 The flow's extraction writes one SPEF, since the kit's rules hold one set of
 resistance and capacitance. Sign-off's own extraction gave the same at every
@@ -113,8 +130,8 @@ A second ``make handoff-cluster-a`` ran no session and took 13 s.
 Not run
 -------
 
-The views were not read by a chip-level flow, and the written SDC files were
-not timed again on their own. Revision B and the current cluster have no
+The views were not read by a chip-level flow, and the cluster's written SDC
+files were not timed again. Revision B and the current cluster have no
 views yet. The cluster's own ``6_views_*`` stages still write models with
 the clock driver; only the hand-off models are without it. Giving the
 cluster's constraints the engine's guard would mend the source, but it
