@@ -59,7 +59,7 @@ the final layout with all three corners loaded, written out again by
 ``write_sdc``. Each port budget there counts from a named register's clock
 pin (``-reference_pin``), the register whose clock arrival lies nearest the
 mean at all three corners, so the file does not need the sign-off command's
-helper that the committed constraints source.
+SDC procedures that the committed constraints source.
 
 The hand-off targets read the final layouts as files and never start a
 layout stage. Where a file is missing, they stop and name the target that
@@ -172,12 +172,12 @@ given in the interface document.
 Scan chains and modes
 ---------------------
 
-============ ======================== =============== ==============================
-mode         ``scan_en``, test_mode   clocks          port budgets
-============ ======================== =============== ==============================
-``func``     0, 0                     1.0 and 1.25 ns as above
-``shift``    1, 1                     10 ns on both   4 ns outside, every port
-============ ======================== =============== ==============================
+========== =========================== ================ ==========================
+mode       ``scan_en``, ``test_mode``  clocks           port budgets
+========== =========================== ================ ==========================
+``func``   0, 0                        1.0 and 1.25 ns  as above
+``shift``  1, 1                        10 ns on both    4 ns outside, every port
+========== =========================== ================ ==========================
 
 In the ``shift`` mode both clock pins carry the tester's scan clock, the
 reset synchronizers are bypassed, and every clock gate passes the clock.
@@ -195,8 +195,8 @@ chain      in              out             registers                            
 
 Chains 0 to 7 shift on ``core_clk`` and pass 764 or 765 flip-flops in each
 engine. Chain 8 shifts on ``fabric_clk``, and its input pin is on the west
-edge with the others. The lengths are those of the cluster's first whole sign-off
-run, traced by the scan shift simulation on its final netlists.
+edge with the others. The lengths are those of the cluster's first whole
+sign-off run, traced by the scan shift simulation on its final netlists.
 Revision B adds one flip-flop to chain 6 of every engine and five to the
 cluster's chain 4, as the ECO runs on the earlier layouts placed them.
 

@@ -12,7 +12,7 @@ set ::clock_tree_built 1
 read_constraints constraints/$level.$mode.sdc
 
 # Write the constraints as read. The port budgets then stand as plain delays from a named register's clock pin,
-# so the file no longer needs the sign-off command's helper that placed them.
+# so the file no longer needs the sign-off command's SDC procedures that placed them.
 set file $out/handoff_$mode.sdc
 write_sdc -no_timestamp $file
 puts "HANDOFF $mode constraints for the corners $corners written to $file"

@@ -57,7 +57,8 @@ Constraints and parasitics
 ``write_sdc`` on the final layout, with SS, TT and FF loaded and the
 parasitics read for each, turns every port budget into a delay from a named
 register's clock pin: 668 such lines in the engine's functional file and
-1,210 in the cluster's shift file, and none that calls the sign-off helper.
+1,210 in the cluster's shift file, and none that calls the sign-off
+command's SDC procedures.
 Written again after a change to the script's messages, both engine files
 came out byte for byte the same.
 
@@ -101,7 +102,7 @@ netlist with another module name         ``no module bfd_engine``
 SPEF of another design                   ``*DESIGN is not bfd_engine``
 the committed SDC in place of the        ``current_design is not bfd_engine``,
 written one                              ``no port budget counts from a register's clock pin``,
-                                         ``2 lines call the sign-off helper``
+                                         ``2 lines call the sign-off command's SDC procedures``
 written SDC without its reference pins   ``no port budget counts from a register's clock pin``
 written SDC without its clock            ``no clock``
 one view deleted                         ``1 of 9 views missing; build them with make engine-backend``

@@ -91,9 +91,9 @@ def check(kind, path, top, name):
             faults.append("no clock")
         if "-reference_pin" not in content:
             faults.append("no port budget counts from a register's clock pin")
-        helpers = re.findall(r"^.*(?:at_mean_arrival|clock_arrival|/opt/).*$", content, re.M)
-        if helpers:
-            faults.append(f"{len(helpers)} lines call the sign-off helper, first: {helpers[0][:80]}")
+        calls = re.findall(r"^.*(?:at_mean_arrival|clock_arrival|/opt/).*$", content, re.M)
+        if calls:
+            faults.append(f"{len(calls)} lines call the sign-off command's SDC procedures, first: {calls[0][:80]}")
         return faults
     raise ValueError(kind)
 

@@ -127,7 +127,7 @@ The project's own checks:
 | `scripts/scan_shift.py` | shifts a pattern through every scan chain of each level's final netlist |
 | `scripts/flat_timing.py` | times the cluster flat with its eight engines, each netlist with its own parasitics and every clock gate passing the clock, in each mode at each corner, and fails on negative slack or on a register clock pin without a clock |
 | `flow/check_targets.tcl` | utilization, channel widths, pin edges, macro orientation, SLVT share, routing layers and scan chains on each final database |
-| `scripts/handoff.py` | checks each hand-off view before it is collected (GDS header and top cell, LEF macro, Liberty library and corner, netlist module, SPEF design, SDC budgets from a register's clock pin and without the sign-off helper) and writes the manifest |
+| `scripts/handoff.py` | checks each hand-off view before it is collected (GDS header and top cell, LEF macro, Liberty library and corner, netlist module, SPEF design, SDC budgets from a register's clock pin and without calls to the sign-off command's SDC procedures) and writes the manifest |
 
 The SDC does not limit the slew on clock paths, so no clock-slew script is
 part of it; the sign-off command's own clock-slew check applies.
