@@ -10,7 +10,7 @@ CORNERS_OPEN = flow/corners.tcl flow/settings/$(1)/design.tcl constraints/$(1).f
 
 engine-cts: $(ENGINE)/4_cts.odb
 engine-route: $(ENGINE)/5_route.odb
-engine-eco: $(ENGINE)/5_eco.odb
+engine-eco: $(ENGINE)/5_slew.odb
 engine-final: $(ENGINE)/6_final.gds
 engine-timing: $(ENGINE)/6_timing_func_ss.setup.rpt $(ENGINE)/6_timing_func_ff.setup.rpt \
     $(ENGINE)/6_timing_shift_ss.setup.rpt $(ENGINE)/6_timing_shift_ff.setup.rpt
@@ -50,11 +50,18 @@ $(eval $(call stage,bfd_engine,5_eco,5_eco.odb,\
     $(ENGINE)/5_route.odb flow/eco.tcl flow/extract.tcl constraints/bfd_engine.func.sdc $(call CORNERS_OPEN,bfd_engine),\
     $(BACKEND_OPENROAD) flow/eco.tcl))
 
+# Slew ECO: registers moved to their clock leaf and data driver, or buffers part way along long wires, and those
+# nets routed again. Its router runs on the thread count that the ECO settings fix.
+$(eval $(call stage,bfd_engine,5_slew,5_slew.odb,\
+    $(ENGINE)/5_eco.odb flow/eco_slew.tcl flow/droute.tcl flow/extract.tcl constraints/bfd_engine.func.sdc \
+    flow/settings/bfd_engine/route.tcl flow/settings/bfd_engine/eco.tcl $(call CORNERS_OPEN,bfd_engine),\
+    openroad -no_init -no_splash -exit -threads 4 flow/eco_slew.tcl))
+
 # Fill and write the final database, DEF, netlist and GDS. The GDS is written last and stands for all four.
 $(eval $(call stage,bfd_engine,6_final,6_final.gds,\
-    $(ENGINE)/5_eco.odb flow/finish.tcl flow/settings/bfd_engine/design.tcl flow/settings/bfd_engine/route.tcl \
+    $(ENGINE)/5_slew.odb flow/finish.tcl flow/settings/bfd_engine/design.tcl flow/settings/bfd_engine/route.tcl \
     flow/settings/bfd_engine/finish.tcl,\
-    $(BACKEND_OPENROAD) flow/finish.tcl))
+    FINISH_DATABASE=5_slew.odb $(BACKEND_OPENROAD) flow/finish.tcl))
 $(ENGINE)/6_final.odb $(ENGINE)/6_final.def $(ENGINE)/6_final.v: $(ENGINE)/6_final.gds ;
 
 # extracted parasitics

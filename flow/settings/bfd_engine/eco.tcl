@@ -1,0 +1,20 @@
+# Engine ECO settings
+# The slew ECO after routing mends every data pin above this slew at the slow corner (15 ps inside the library's
+# 320 ps), and every register clock pin above this one (5 ps inside the 60 ps that sign-off holds at the typical
+# corner, where clock slews read about 4% lower).
+set eco_slew_threshold 305
+set eco_clock_slew_threshold 55
+
+# A register whose clock leaf and data driver lie within this span (um, Manhattan) is moved between them. Any other
+# pin gets a buffer part way along its wire.
+set eco_move_span 15
+set eco_buffer_cell BUFx4f_ASAP7_75t_L
+
+# Aim new buffers this far (um) off a macro's edge, outside the rows that the floorplan cuts around it.
+set eco_macro_clearance 1.5
+
+# The incremental route runs on its own fixed thread count, so that it repeats. Its first two iterations still
+# visit every tile of the engine, about 40 minutes each on four threads. The main route held six markers at the
+# ends of the macro keep-outs from its sixth iteration on, so the ECO route ends after the same iteration.
+set eco_route_threads 4
+set route_eco_end_iteration 14
