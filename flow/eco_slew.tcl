@@ -250,6 +250,47 @@ foreach inst [concat $moved $added] {
         lappend rerouted [$net getName]
     }
 }
+
+# Take the wires off every other net that has M1 or M2 metal, or a via to them, over a moved or new cell or within
+# the clearance of it. The router keeps an untouched net's wires, and such a wire beside a new cell's pins stayed
+# a spacing marker through the first two iterations.
+set clearance [ord::microns_to_dbu $eco_wire_clearance]
+set boxes {}
+foreach inst [concat $moved $added] {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+        [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+}
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set paths [odb::dbWirePathItr]
+set neighbours {}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set near 0
+    $paths begin $wire
+    while {!$near && [$paths getNextPath $path]} {
+        while {!$near && [$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            set layer [expr {[$shape isVia] ? [[$shape getTechVia] getBottomLayer] : [$shape getTechLayer]}]
+            if {[$layer getName] ni {M1 M2}} continue
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                if {[$shape xMax] > $x0 && [$shape xMin] < $x1 && [$shape yMax] > $y0 && [$shape yMin] < $y1} {
+                    set near 1
+                    break
+                }
+            }
+        }
+    }
+    if {$near} {
+        odb::dbWire_destroy $wire
+        lappend neighbours [$net getName]
+        lappend rerouted [$net getName]
+    }
+}
+puts "RESULT slew ECO: [llength $neighbours] more nets with wires over the moved and new cells taken off"
 set rerouted [lsort -unique $rerouted]
 global_route -end_incremental
 global_connect

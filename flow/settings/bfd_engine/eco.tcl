@@ -13,6 +13,9 @@ set eco_buffer_cell BUFx4f_ASAP7_75t_L
 # Aim new buffers this far (um) off a macro's edge, outside the rows that the floorplan cuts around it.
 set eco_macro_clearance 1.5
 
+# Other nets' M1 and M2 wires this close (um) to a moved or new cell are routed again with it.
+set eco_wire_clearance 0.1
+
 # The incremental route runs on its own fixed thread count, so that it repeats. Its first two iterations still
 # visit every tile of the engine, about 40 minutes each on four threads. The main route held six markers at the
 # ends of the macro keep-outs from its sixth iteration on, so the ECO route ends after the same iteration.
