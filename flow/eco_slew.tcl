@@ -298,23 +298,26 @@ check_placement -verbose
 puts "RESULT slew ECO: [expr {[llength [$block getInsts]] - $cells_before}] cells added, [llength $rerouted] nets rerouted"
 write_db $out/5_slew.placed.odb
 
-# Route in detail. Where the router stops with DRT-1231 on a pin that it cannot reach past an old wire, take that
-# net's wires off too and route again.
+# Route in detail. Where the router stops with DRT-1231 on pins that it cannot reach past old wires, take those
+# nets' wires off too and route again. The router may name several such pins before it stops.
 set_routing_layers -signal $signal_routing_layers -clock $clock_routing_layers
 for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {route_in_detail 5_slew $route_eco_end_iteration} message]
     set messages [utl::teeStringEnd]
     if {!$failed} break
-    if {$attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $messages -> pin]} {
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $messages]
+    if {$attempt >= 3 || ![llength $pins]} {
         error "slew ECO detailed route: $message"
     }
-    set separator [string last / $pin]
-    set inst [$block findInst [string range $pin 0 $separator-1]]
-    set net [[$inst findITerm [string range $pin $separator+1 end]] getNet]
-    puts "SLEW ECO detailed route: DRT-1231 at $pin, wires of [$net getName] taken off"
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    foreach {match pin} $pins {
+        set separator [string last / $pin]
+        set inst [$block findInst [string range $pin 0 $separator-1]]
+        set net [[$inst findITerm [string range $pin $separator+1 end]] getNet]
+        puts "SLEW ECO detailed route: DRT-1231 at $pin, wires of [$net getName] taken off"
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
 }
 write_db $out/5_slew.odb

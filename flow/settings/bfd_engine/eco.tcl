@@ -21,3 +21,5 @@ set eco_wire_clearance 0.1
 # ends of the macro keep-outs from its sixth iteration on, so the ECO route ends after the same iteration.
 set eco_route_threads 4
 set route_eco_end_iteration 14
+# Write the markers after every iteration, so that a stopped route still shows where it stands.
+set route_marker_step 1
