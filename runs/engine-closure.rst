@@ -151,3 +151,84 @@ Figures: 41,199 cells, 6,545 um2 of cells, 338,008 um of wire, 54.46 mW
 The channel between the channel buffers (16 um) carries both buffers' read
 data to the channel register and the register's clock, and both misses lie
 there: its next floorplan or placement needs room or buffers for those wires.
+
+Slew ECO after routing
+----------------------
+
+The six slew pins and the clock pin of the seventh run are long wires, not
+weak drivers. The channel's flip-flops that miss (``channel[124]``, ``[26]``,
+``[121]``, ``[70]``, ``[97]`` and ``rs_data[126]``) stand at y = 84 to 91 um,
+just north of the channel buffers (whose north edge is at 86.16 um) and
+beside their QN loads, while their data drivers, the read-data multiplexers
+and the buffers of repair, stand in the 16 um channel between the two buffers
+at y = 17 to 45 um. ``u_channel.channel[124]_reg`` at (20.74, 88.02) um has
+its driver ``u_channel._3483_`` (AO21x2, already SLVT) at (20.95, 39.15) um,
+49 um away. ``u_channel.channel[110]_reg`` was placed at (52.92, 34.83) um,
+east of the east channel buffer, while its leaf buffer
+``clkbuf_4_5__f_u_channel.channel_clk`` and its nine other flip-flops stand
+at about (28, 38) um in the channel and its driver at (25.38, 34.29) um, so
+its leaf wire crosses the macro. Twenty more data pins, 17 of them of the
+same registers, read between 305 and 320 ps at SS.
+
+A new stage after the routing ECO, ``5_slew`` (``flow/eco_slew.tcl``, with
+its settings in ``flow/settings/bfd_engine/eco.tcl``), extracts the routed
+database and takes every data pin above 305 ps at SS and every register
+clock pin above 55 ps. A register whose leaf buffer and data driver lie
+within 15 um of each other is moved between them. Any other pin gets a
+BUFx4f_ASAP7_75t_L at the point nearest the middle of its wire that is
+clear of the macros. Only the moved and new cells are legalized, their nets
+lose their wires, and the global and detailed routers run incrementally on
+four threads. ``6_final`` now reads ``5_slew.odb``.
+
+================================ ==========================================
+first run of the stage           result
+================================ ==========================================
+targets                          26 data pins (worst 377.7 ps), 1 clock pin
+                                 (``channel[110]``, 85.9 ps at SS)
+registers moved                  1 (``channel[110]``, to (26.92, 39.02) um)
+buffers inserted                 25, 24.5 to 39.6 um from their drivers
+legalization                     26 cells moved, largest move 0.9 um
+nets rerouted                    55
+timing before, stage extraction  setup +46.9 ps at SS, hold +5.3 ps at FF
+================================ ==========================================
+
+The incremental route visited every tile of the engine in its first
+iterations, as a full route does:
+
+========= ============== ================= ===========================
+iteration this route     violations        main route (8 threads)
+========= ============== ================= ===========================
+0         2,503 s        1,163             16,717 (1,662 s)
+1         2,634 s        484               2,455 (1,792 s)
+2         stopped at 20% DRT-1231          1,836 (937 s)
+========= ============== ================= ===========================
+
+After iteration 1, 128 M1 and 338 M2 spacing markers were left, where the
+main route never had more than one on M1. The DEF of the legalized database
+shows M2 wires and vias down to M1 of 46 untouched nets within 0.1 um of 18
+of the 26 cells, laid while those sites were empty. The markers hardly fell
+from one iteration to the next, which suggests that the router does not move
+an untouched net's wires. The stage now also takes the wires off every net
+that has M1 or M2 metal, or a via to them, over a moved or new cell (47 more
+nets, 102 in all), and writes the router's markers after each iteration.
+That version was run as far as legalization only.
+
+In iteration 2 the router stopped with DRT-1231 on two pins of untouched
+nets far from every changed cell::
+
+    [ERROR DRT-1231] Pin u_syndrome.gen_bank\[1\].u_bank.gen_row\[2\].row\[46\]_reg/SE does not have access point
+    [ERROR DRT-1231] Pin gen_lane\[40\].u_lane.gen_step\[0\].value\[1\]_reg/SI does not have access point
+
+The registers stand at (91.7, 29.7) and (124.3, 85.3) um. The stage took the
+first pin's net off, which is the known cure, and started the route again
+from iteration 0. It was stopped there, because a second pass through the
+first iterations and sign-off did not fit the time available. The stage now takes
+off the nets of every pin that the router names. No ``5_slew.odb`` was
+written, and ``6_final``, extraction, timing, the views and sign-off were
+not run on the ECO, so the pending rows keep the seventh run's figures and
+no after figure exists for slew, setup or hold.
+
+Any routed change to this engine costs the router's first sweeps over every
+tile, about 45 minutes each on four threads, however few nets change. The
+same buffers put in at the global route's repair, where these wires are
+already long, would cost no extra route.

@@ -28,7 +28,9 @@ because no new whole run has been made.
   router marker left, it reaches +47.1 ps setup at SS and +5.3 ps hold at
   FF, extracted. Its seventh whole run fails on one register clock pin's
   slew at TT (82.4 ps against 60 ps) and stays open on 6 slew pins of the
-  channel register (`runs/engine-closure.rst`).
+  channel register (`runs/engine-closure.rst`). A slew ECO stage after the
+  routing ECO moves that register and buffers those wires; its first
+  incremental route was stopped unfinished, so it has no figures yet.
 * The cluster has a grid kept clear of the engines' pin edges, with a check
   that stops the grid stage otherwise, padding in the collector's span,
   gated scan outputs with port buffers, a hold ECO that handles output
