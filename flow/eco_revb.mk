@@ -36,14 +36,16 @@ $(eval $(call stage,bfd_cluster_eco,1_synth,1_synth.v,\
     $(KIT),\
     SOURCES="$(call sources,bfd_cluster_eco)" $(YOSYS) -c flow/synth.tcl))
 
-# engine: the change, placement of the new cells and global route of the touched nets; then detailed route
+# engine: the change, placement of the new cells and global route of the touched nets; then the detailed route of
+# the touched nets alone, in a scratch session, spliced back into the edited database
+ECO_ROUTE_SCRIPTS = flow/eco_route.tcl flow/eco_scratch_route.tcl flow/droute.tcl
 ENGINE_ECO_SETTINGS = $(foreach name,design route eco,flow/settings/bfd_engine_eco/$(name).tcl) \
     flow/settings/bfd_engine/design.tcl flow/settings/bfd_engine/route.tcl
 $(eval $(call stage,bfd_engine_eco,7_edit,7_edit.odb,\
     $(ENGINE_ECO_START) flow/eco_revb.tcl flow/eco_netlist.tcl flow/eco_engine.tcl $(ENGINE_ECO_SETTINGS),\
     ECO_START=$(ENGINE_ECO_START) $(ECO_OPENROAD) flow/eco_revb.tcl))
 $(eval $(call stage,bfd_engine_eco,7_route,7_route.odb,\
-    $(ENGINE_ECO)/7_edit.odb flow/eco_route.tcl flow/droute.tcl $(ENGINE_ECO_SETTINGS),\
+    $(ENGINE_ECO)/7_edit.odb $(ECO_ROUTE_SCRIPTS) $(ENGINE_ECO_SETTINGS),\
     $(ECO_OPENROAD) flow/eco_route.tcl))
 
 # engine: fill, final database, GDS and netlist, parasitics, timing and views, as for revision A
@@ -97,7 +99,7 @@ $(eval $(call stage,bfd_cluster_eco,7_edit,7_edit.odb,\
     $(CLUSTER_ECO_TREE)/links.txt,\
     ECO_START=$(abspath $(CLUSTER_ECO_START)) $(CLUSTER_ECO_IN_TREE) $(ECO_OPENROAD) flow/eco_revb.tcl))
 $(eval $(call stage,bfd_cluster_eco,7_route,7_route.odb,\
-    $(CLUSTER_ECO)/7_edit.odb flow/eco_route.tcl flow/droute.tcl $(CLUSTER_ECO_SETTINGS) $(CLUSTER_ECO_TREE)/links.txt,\
+    $(CLUSTER_ECO)/7_edit.odb $(ECO_ROUTE_SCRIPTS) $(CLUSTER_ECO_ENGINE) $(CLUSTER_ECO_SETTINGS),\
     $(CLUSTER_ECO_IN_TREE) $(ECO_OPENROAD) flow/eco_route.tcl))
 $(eval $(call stage,bfd_cluster_eco,6_final,6_final.gds,\
     $(CLUSTER_ECO)/7_route.odb $(ENGINE_ECO)/6_final.gds flow/finish.tcl $(CLUSTER_ECO_ENGINE) $(CLUSTER_ECO_SETTINGS),\
@@ -115,6 +117,20 @@ CLUSTER_ECO_VIEWS = $(CLUSTER_ECO)/6_final.odb $(CLUSTER_ECO)/6_final.spef flow/
 $(foreach corner,ss ff tt,$(eval $(call stage,bfd_cluster_eco,6_views_$(corner),bfd_cluster_$(corner).lib,\
     $(CLUSTER_ECO_VIEWS),CORNER=$(corner) $(CLUSTER_ECO_IN_TREE) $(ECO_OPENROAD) flow/abstract.tcl)))
 $(CLUSTER_ECO)/bfd_cluster.lef: $(CLUSTER_ECO)/bfd_cluster_ss.lib ;
+
+# The route's own checks must each fail once on a damaged splice of the engine's last scratch route: a stub added to
+# an untouched net, and a touched net written again without one of its vias down to a pin.
+.PHONY: engine-eco-route-test
+engine-eco-route-test: $(ENGINE_ECO)/7_route.odb flow/eco_route_break.tcl
+	@for damage in held open; do \
+	    if ECO_ROUTE_BREAK=$$damage LEVEL=bfd_engine_eco $(ECO_OPENROAD) flow/eco_route.tcl \
+	            > $(ENGINE_ECO)/7_route.$$damage.log 2>&1; then \
+	        echo "TEST eco route, $$damage damaged: passed, so it sees nothing"; exit 1; \
+	    fi; \
+	    grep -E '^FAIL' $(ENGINE_ECO)/7_route.$$damage.log | sed "s/^/TEST eco route, $$damage damaged: /"; \
+	    grep -q '^FAIL' $(ENGINE_ECO)/7_route.$$damage.log \
+	        || { echo "TEST eco route, $$damage damaged: stopped without a check's failure"; exit 1; }; \
+	done
 
 # Own checks of each revision B layout against its start: the grid's wires and vias and the clock tree's cells and
 # places unchanged, each new flip-flop on a leaf of that tree and in a chain, and the scan shift through every chain.

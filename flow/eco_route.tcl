@@ -1,13 +1,13 @@
-# Revision B detailed route
+# Revision B detailed route of the touched nets
 set level $::env(LEVEL)
-source flow/droute.tcl
 source flow/settings/$level/design.tcl
 source flow/settings/$level/route.tcl
 set out build/$level
 read_db $out/7_edit.odb
+set db [ord::get_db]
 set block [ord::get_db_block]
 
-# the nets that the change touched, as the edit stage listed them
+# read the touched nets
 set touched [dict create]
 set file [open $out/7_edit.nets.txt]
 foreach name [split [string trim [read $file]] "\n"] {
@@ -18,132 +18,332 @@ foreach name [split [string trim [read $file]] "\n"] {
 }
 close $file
 
-# The router takes every net that has guides as its own and routes it again, which on the routed engine rerouted the
-# whole block and left 689 violations after its first iteration. So every other routed net is held for this route:
-# its wires are copied into special wires of the net, which the router keeps as fixed shapes, and are dropped again
-# afterwards. Their pins are taken off them for the route too, since the router crashes while it writes back the
-# access points of pins on special nets, and their wires are detached for the route and attached again after it.
-proc hold_net {net} {
-    set swire [odb::dbSWire_create $net ROUTED]
-    set paths [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    $paths begin [$net getWire]
-    while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $path_shape]} {
-            set shape [$path_shape cget -shape]
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
+# A net's wiring as it stands in its database: the raw codes of its wire and the boxes of its special wires.
+proc net_wiring {net} {
+    set wiring {}
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set length [$wire length]
+        for {set index 0} {$index < $length} {incr index} {
+            lappend wiring [$wire getOpcode $index] [$wire getData $index]
+        }
+    }
+    foreach swire [$net getSWires] {
+        lappend wiring [$swire getWireType]
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
                 if {$via eq "NULL"} {
-                    set via [$shape getVia]
+                    set via [$box getBlockVia]
                 }
-                odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
+                lappend wiring [$via getName]
             } else {
-                odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] \
-                    NONE
+                lappend wiring [[$box getTechLayer] getName]
+            }
+            lappend wiring [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$box getWireShapeType]
+        }
+    }
+    return [join $wiring]
+}
+
+proc block_wiring {block} {
+    set wiring [dict create]
+    foreach net [$block getNets] {
+        dict set wiring [$net getName] [net_wiring $net]
+    }
+    return $wiring
+}
+
+# A wire decoded by name (layers, points, vias, rules and patches), to compare wires of two blocks.
+proc wire_text {wire} {
+    set text {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        switch $opcode [list \
+            $::odb::dbWireDecoder_PATH {
+                lappend text path [[$decoder getLayer] getName] [$decoder getWireType]
+            } \
+            $::odb::dbWireDecoder_POINT {
+                lappend text point {*}[$decoder getPoint]
+            } \
+            $::odb::dbWireDecoder_POINT_EXT {
+                lappend text point {*}[$decoder getPoint_ext]
+            } \
+            $::odb::dbWireDecoder_TECH_VIA {
+                lappend text via [[$decoder getTechVia] getName]
+            } \
+            $::odb::dbWireDecoder_VIA {
+                lappend text via [[$decoder getVia] getName]
+            } \
+            $::odb::dbWireDecoder_RECT {
+                set index [$decoder getJunctionId]
+                lappend text patch {*}[lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]
+            } \
+            $::odb::dbWireDecoder_RULE {
+                set rule [$decoder getRule]
+                lappend text rule [[$rule getNonDefaultRule] getName] [[$rule getLayer] getName]
+            } \
+            default {
+                lappend text opcode $opcode
+            } \
+        ]
+    }
+    return $text
+}
+
+# The pins of a net that its wire does not join to its first pin. Every pin, wire segment and via is a node, and
+# two nodes join where boxes of theirs on one layer touch or overlap.
+proc open_pins {net} {
+    set nodes {}
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set boxes {}
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry layer rect
+            lappend boxes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+        lappend pins [llength $nodes]
+        lappend nodes [list [$iterm getName] $boxes]
+    }
+    foreach bterm [$net getBTerms] {
+        set boxes {}
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        lappend pins [llength $nodes]
+        lappend nodes [list [$bterm getName] $boxes]
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set paths [odb::dbWirePathItr]
+        set path [odb::dbWirePath]
+        set path_shape [odb::dbWirePathShape]
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                set boxes {}
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    lassign [$shape getViaXY] x y
+                    foreach box [$via getBoxes] {
+                        lappend boxes [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] \
+                            [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+                    }
+                } else {
+                    lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] \
+                        [$shape yMax]]
+                }
+                lappend nodes [list wire $boxes]
             }
         }
     }
-    set ::held_wire($net) [$net getWire]
-    odb::dbWire_detach $::held_wire($net)
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins $iterm
-        $iterm disconnect
-    }
-    set ::held_pins($net) $pins
-    $net setSpecial
-    return $swire
-}
 
-# The router reads the guides of special nets too and stops on their pins (DRT-0218), so a held net's guides are
-# kept aside and put back after the route.
-proc set_guides_aside {net} {
-    set guides {}
-    foreach guide [$net getGuides] {
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
-            [$guide isConnectedToTerm] [$guide isJumper]]
-    }
-    $net clearGuides
-    return $guides
-}
-
-proc put_guides_back {net guides} {
-    foreach entry $guides {
-        lassign $entry layer via_layer box congested to_term jumper
-        set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
-        $guide setIsConnectedToTerm $to_term
-        $guide setIsJumper $jumper
-    }
-}
-
-set_routing_layers -signal $signal_routing_layers -clock $clock_routing_layers
-
-set routed_before 0
-foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} {
-        incr routed_before
-    }
-}
-set held {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $touched [$net getName]]} continue
-    if {[$net getWire] eq "NULL"} continue
-    set guides_aside($net) [set_guides_aside $net]
-    lappend held $net [hold_net $net]
-}
-puts "RESULT 7_route: [expr {[llength $held] / 2}] routed nets held, [dict size $touched] touched nets to route"
-
-# An incremental route can stop with DRT-1231, a pin without an access point, on a net that the change did not touch.
-# Take that net's wires off too and route again, three times at most.
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {route_in_detail 7_route $route_eco_end_iteration} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} break
-    if {$attempt > 3 || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have} $log -> inst_name pin]} {
-        error $message
-    }
-    set inst [$block findInst $inst_name]
-    set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm $pin] getNet]}]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-        error "$message, and the pin $inst_name/$pin has no routed net to take off"
-    }
-    set index [lsearch -exact $held $net]
-    if {$index >= 0} {
-        odb::dbSWire_destroy [lindex $held $index+1]
-        $net clearSpecial
-        foreach iterm $held_pins($net) {
-            $iterm connect $net
+    # join touching nodes, layer by layer
+    set parent {}
+    set by_layer {}
+    for {set node 0} {$node < [llength $nodes]} {incr node} {
+        lappend parent $node
+        foreach box [lindex $nodes $node 1] {
+            dict lappend by_layer [lindex $box 0] [list $node {*}[lrange $box 1 end]]
         }
-        odb::dbWire_attach $held_wire($net) $net
-        put_guides_back $net $guides_aside($net)
-        set held [lreplace $held $index $index+1]
     }
-    odb::dbWire_destroy [$net getWire]
-    puts "RESULT 7_route: DRT-1231 at $inst_name/$pin, wires of [$net getName] taken off, route $attempt again"
+    dict for {layer boxes} $by_layer {
+        set count [llength $boxes]
+        for {set first 0} {$first < $count} {incr first} {
+            lassign [lindex $boxes $first] node x_min y_min x_max y_max
+            for {set second [expr {$first + 1}]} {$second < $count} {incr second} {
+                lassign [lindex $boxes $second] other other_x_min other_y_min other_x_max other_y_max
+                if {$other_x_min > $x_max || $other_x_max < $x_min || $other_y_min > $y_max || $other_y_max < $y_min} {
+                    continue
+                }
+                set root [find_root $parent $node]
+                set other_root [find_root $parent $other]
+                if {$root != $other_root} {
+                    lset parent $other_root $root
+                }
+            }
+        }
+    }
+    set open {}
+    set first_root [find_root $parent [lindex $pins 0]]
+    foreach pin [lrange $pins 1 end] {
+        if {[find_root $parent $pin] != $first_root} {
+            lappend open [lindex $nodes $pin 0]
+        }
+    }
+    return $open
 }
 
-# release the held nets
-foreach {net swire} $held {
-    odb::dbSWire_destroy $swire
-    $net clearSpecial
-    foreach iterm $held_pins($net) {
-        $iterm connect $net
+proc find_root {parent node} {
+    while {[lindex $parent $node] != $node} {
+        set node [lindex $parent $node]
     }
-    put_guides_back $net $guides_aside($net)
+    return $node
 }
 
-# Every net that had wires must have them again.
-set routed_after 0
-foreach net [$block getNets] {
+# record every net's wiring before the route
+set wiring_before [block_wiring $block]
+puts "RESULT 7_route: wiring of [dict size $wiring_before] nets recorded"
+
+# write the edited layout for the scratch session
+write_def $out/7_route.in.def
+
+# Route the nets in a scratch session from the DEF. Read from this database, the router crashed while it wrote back
+# the access points of held pins, and a route inside it lost the wires of the held nets. Where the router leaves a
+# marker between a routed net and a held signal net, that held net is routed again with them in the next round, as
+# the held wiring may leave a pin of a new cell no access. Clock nets are always held.
+# ECO_ROUTE_BREAK, which damages the result to show that the checks below fail, reuses the last scratch route.
+set routed_nets $touched
+for {set round 1} {![info exists ::env(ECO_ROUTE_BREAK)]} {incr round} {
+    set file [open $out/7_route.nets.txt w]
+    puts $file [join [dict keys $routed_nets] "\n"]
+    close $file
+    set file [open $out/7_route.guides.txt w]
+    foreach name [dict keys $routed_nets] {
+        foreach guide [[$block findNet $name] getGuides] {
+            set box [$guide getBox]
+            puts $file [list $name [[$guide getLayer] getName] [[$guide getViaLayer] getName] [$box xMin] [$box yMin] \
+                [$box xMax] [$box yMax] [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+        }
+    }
+    close $file
+    puts "RESULT 7_route: round $round routes [dict size $routed_nets] nets"
+    file delete $out/7_route_scratch.drc.rpt
+    exec openroad -no_init -no_splash -exit -threads $route_threads flow/eco_scratch_route.tcl >@ stdout 2>@ stderr
+
+    # find held signal nets in the markers that a routed net shares
+    set file [open $out/7_route_scratch.drc.rpt]
+    set released {}
+    foreach line [split [read $file] "\n"] {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        set names {}
+        set shared 0
+        foreach source [split [string trim $sources]] {
+            if {[string match net:* $source]} {
+                set name [string range $source 4 end]
+                lappend names $name
+                if {[dict exists $routed_nets $name]} {
+                    set shared 1
+                }
+            }
+        }
+        if {!$shared} continue
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [dict exists $routed_nets $name] || [$net getSigType] ne "SIGNAL"} continue
+            if {[$net getWire] eq "NULL" || ![llength [$net getGuides]] || $name in $released} continue
+            lappend released $name
+        }
+    }
+    close $file
+    if {![llength $released] || $round > $route_eco_release_rounds} break
+    foreach name $released {
+        dict set routed_nets $name 1
+    }
+    puts "RESULT 7_route: round $round leaves markers with held nets, released for the next round: [join $released {, }]"
+}
+if {[info exists ::env(ECO_ROUTE_BREAK)]} {
+    set file [open $out/7_route.nets.txt]
+    set routed_nets [dict create]
+    foreach name [split [string trim [read $file]] "\n"] {
+        dict set routed_nets $name 1
+    }
+    close $file
+}
+
+# read the scratch route into a second chip of this database
+set scratch_chip [odb::dbChip_create $db [$db getTech] scratch]
+read_def -chip scratch $out/7_route.scratch.def
+set scratch_block [$scratch_chip getBlock]
+
+# Splice each routed net's wire into the edited layout, and check that it arrived unchanged.
+set failures {}
+dict for {name _} $routed_nets {
+    set net [$block findNet $name]
+    set routed [$scratch_block findNet $name]
+    if {[$routed getWire] eq "NULL"} {
+        lappend failures "routed net $name has no wire after the scratch route"
+        continue
+    }
     if {[$net getWire] ne "NULL"} {
-        incr routed_after
+        odb::dbWire_destroy [$net getWire]
+    }
+    set wire [odb::dbWire_create $net]
+    $wire append [$routed getWire]
+    if {[wire_text $wire] ne [wire_text [$routed getWire]]} {
+        lappend failures "routed net $name: the spliced wire differs from the scratch route's"
     }
 }
-puts "RESULT 7_route: $routed_after nets with wires, $routed_before before the route"
-if {$routed_after < $routed_before} {
-    write_db $out/7_route.failed.odb
-    error "7_route: [expr {$routed_before - $routed_after}] nets lost their wires"
+odb::dbChip_destroy $scratch_chip
+
+# damage the result on request
+if {[info exists ::env(ECO_ROUTE_BREAK)]} {
+    source flow/eco_route_break.tcl
 }
-write_db $out/7_route.odb
+
+# Every routed net must join all its pins.
+set open_nets 0
+dict for {name _} $routed_nets {
+    set net [$block findNet $name]
+    set open [open_pins $net]
+    if {[llength $open]} {
+        incr open_nets
+        lappend failures "routed net $name is open: [llength $open] of [llength [$net getITerms]] pins not joined\
+            ([join [lrange $open 0 4] {, }])"
+    }
+}
+puts "RESULT 7_route: [expr {[dict size $routed_nets] - $open_nets}] of [dict size $routed_nets] routed nets join all\
+    their pins"
+
+# Read the written database back and compare every other net's wiring with the edited database's.
+set written $out/7_route.[expr {[info exists ::env(ECO_ROUTE_BREAK)] ? "break" : "new"}].odb
+write_db $written
+set written_db [odb::dbDatabase_create]
+odb::read_db $written_db $written
+set wiring_after [block_wiring [[$written_db getChip] getBlock]]
+set compared 0
+set differ 0
+dict for {name wiring} $wiring_before {
+    if {[dict exists $routed_nets $name]} continue
+    incr compared
+    if {![dict exists $wiring_after $name]} {
+        incr differ
+        lappend failures "net $name is missing after the route"
+    } elseif {[dict get $wiring_after $name] ne $wiring} {
+        incr differ
+        lappend failures "held net $name: wiring differs from the edited database's"
+    }
+}
+dict for {name wiring} $wiring_after {
+    if {![dict exists $wiring_before $name]} {
+        lappend failures "net $name is new after the route"
+    }
+}
+puts "RESULT 7_route: $compared held nets compared with the edited database, $differ differ"
+
+# Stop on any failure, keeping the database for a look. A damaged result must never pass.
+if {[info exists ::env(ECO_ROUTE_BREAK)]} {
+    file delete $written
+    foreach failure $failures {
+        puts "FAIL 7_route ($::env(ECO_ROUTE_BREAK) damaged): $failure"
+    }
+    if {![llength $failures]} {
+        error "7_route: the $::env(ECO_ROUTE_BREAK) damage passed the checks"
+    }
+    exit 1
+}
+if {[llength $failures]} {
+    foreach failure $failures {
+        puts "FAIL 7_route: $failure"
+    }
+    file rename -force $written $out/7_route.failed.odb
+    error "7_route: [llength $failures] failures"
+}
+file rename -force $written $out/7_route.odb
