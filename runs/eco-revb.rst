@@ -79,38 +79,84 @@ engine flip-flop's scan input tied to 0 it failed (chain 6 broken).
 Routing
 -------
 
-The first detailed route of the engine's 16 touched nets rerouted the whole
-block: the router read the guides of all 45,088 nets, ran its iteration 0
-over the whole die for 47 minutes on four threads, and left 689 violations
-(384 metal spacing on M2, 145 on M1, 71 shorts). It was stopped.
+A plain detailed route of the engine's 16 touched nets on the edited database
+rerouted the whole block (47 minutes of iteration 0 on four threads, 689
+violations). Holding the other nets as special wires inside that database
+made the router crash while it wrote back the access points of their pins,
+and taking their pins and wires off for the route lost the wires of the
+45,071 held nets.
 
-The route stage now holds every untouched net: its wires are copied into
-special wires for the route and its guides set aside, so that the router
-reads 727 guides and routes the touched nets alone. With the router's own
-pin access that route took 4.4 minutes, came down from 95 to 17 violations in
-two iterations, and then crashed while writing the access points back
-(``odb::dbITerm::setAccessPoint`` in ``updateDbAccessPoints``). A
-``pin_access`` run after the nets were held crashed at the same place, so the
-write-back of access points fails on the pins of special nets.
+The route stage (``flow/eco_route.tcl``) now routes in a scratch session.
+It writes the edited database as DEF, and the scratch session
+(``flow/eco_scratch_route.tcl``) reads the kit's LEFs and that DEF, makes
+every other routed net special with its wire copied into special wires, the
+router's patches included, and gives the nets to route their guides from
+the edited database. The router then sees the held wiring as fixed metal
+and reads no other guides. The stage reads the scratch session's DEF into a
+second chip of the edited database, appends each routed net's wire to the
+same net of the edited block, and drops that chip. Where the router leaves a
+marker between a routed net and a held signal net, that net is routed with
+them in the next round, two more rounds at most. Clock nets are always held.
 
-A ``pin_access`` run before the nets were held, and a route with
-``-no_pin_access``, read the same 727 guides but again worked over the whole
-die (30% of iteration 0 after 10.6 minutes, 227 violations, 17 GB), and was
-stopped.
+The stage fails when a routed net leaves a pin unjoined (pins, segments and
+vias joined where their boxes touch on a layer), when a spliced wire differs
+from the scratch route's, or when any other net's wiring in the written
+database differs from the edited database's (the raw codes of its wire and
+the boxes of its special wires). ``make engine-eco-route-test`` damages a
+splice of the last scratch route, and each check failed once:
 
-The stage now also takes the held nets' pins off them and detaches their
-wires for the route, and puts both back afterwards. That route took 6
-minutes, with 114, 15, 25, 7 and 4 violations after iterations 0 to 4; the 4
-left are shorts of touched nets (``eco_early_stop_off_data``, ``load_data[8]``
-and ``u_sequencer._2635_``) with neighbouring pins and wires. But only the 16
-touched nets had wires in the database it wrote: the detached wires of the
-45,071 held nets were not attached again, and extraction found 863 segments.
-The final database, GDS (38 MB against 100 MB), parasitics and timing made
-from it are not a layout of revision B and were deleted. The stage now fails
-when a net has fewer wires after the route than before it. On the edited
-database alone, detaching and attaching a wire, taking a net's pins off and
-joining them again, and setting and clearing the special flag each keep the
-wire, so the loss happens inside the route and was not found yet.
+=========== ============================================================================================
+damage      failure
+=========== ============================================================================================
+held        ``FAIL 7_route (held damaged): held net net4159: wiring differs from the edited database's``
+            (a 0.1 um stub added to it)
+open        ``FAIL 7_route (open damaged): routed net net4174 is open: 1 of 84 pins not joined``
+            ``(u_sequencer._4390_/A)`` (one VIA12 left out)
+=========== ============================================================================================
+
+Engine
+~~~~~~
+
+``make engine-eco-timing`` from ``7_edit`` on, three threads. The stage took
+1,498 s in two rounds, each about 2 minutes of pin access over every cell and
+3 minutes each for iterations 0 and 1, which still step over the whole die:
+
+===== ================================================ =============================== =============
+round nets                                             violations after iterations 0-6 detailed route
+===== ================================================ =============================== =============
+1     16 touched                                       103, 16, 22, 7, 7, 1, 1         561 s
+2     and ``u_syndrome.gen_bank[1].u_bank._3434_``     111, 12, 13, 1, 1, 0            508 s
+===== ================================================ =============================== =============
+
+.. code-block:: text
+
+   RESULT 7_route: round 1 leaves markers with held nets, released for the next round: u_syndrome.gen_bank\[1\].u_bank._3434_
+   RESULT 7_route scratch: 45070 routed nets held as 1003340 special boxes
+   RESULT 7_route_scratch detailed route: 0 violations
+   RESULT 7_route: 17 of 17 routed nets join all their pins
+   RESULT 7_route: 45073 held nets compared with the edited database, 0 differ
+
+The released net runs on M2 beside the new flip-flop, where a route that
+ended after iteration 4 left its end-of-line markers against
+``u_sequencer._2635_`` at (53.3, 105.2) um. The final database and GDS (100.4 MB against 100.3 MB of revision A) followed in
+32 s and the parasitics in 45 s. ``make engine-eco-checks`` passed on
+``6_final.odb``, with 56,001 grid wires and vias and 1,650 clock-tree cells
+unchanged and the scan shift through all eight chains.
+
+Timing, with revision A extracted and timed again by the same scripts:
+
+======================= ======================== ========================
+figure (``6_timing_*``) revision A               revision B
+======================= ======================== ========================
+func, SS: setup, hold   +17.5 ps, +19.4 ps       +22.1 ps, +19.4 ps
+func, FF: setup, hold   +204.1 ps, +7.3 ps       +206.0 ps, +7.3 ps
+shift, SS: hold         +31.3 ps                 +31.3 ps
+shift, FF: hold         +8.6 ps                  +8.6 ps
+======================= ======================== ========================
+
+The worst SS path is the same in both, from ``ld_data[47]`` into
+``load_data[47]_reg``. Its port budget is taken at the mean clock arrival,
+which the new flip-flop moved, so the 4.6 ps are no gain of the route.
 
 Not run
 -------
