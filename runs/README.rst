@@ -85,4 +85,5 @@ engine-closure             engine whole sign-off (seventh), FAIL 47.1     0     
 cluster-closure            global route, spine rows put back     -20.0    -289.7   7.7       0        n/a   n/a
 handoff-views              views of engine A, cluster's first    n/a      n/a      n/a       n/a      n/a   n/a
 engine-closure             slew ECO route, DRT-1231 in iter 2    n/a      n/a      n/a       n/a      484   n/a
+eco-revb                   engine scratch route, SS and FF hold  22.1     0        7.3       n/a      0     6,504
 ========================== ===================================== ======== ======== ========= ======== ===== ==========
