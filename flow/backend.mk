@@ -50,12 +50,17 @@ $(eval $(call stage,bfd_engine,5_eco,5_eco.odb,\
     $(ENGINE)/5_route.odb flow/eco.tcl flow/extract.tcl constraints/bfd_engine.func.sdc $(call CORNERS_OPEN,bfd_engine),\
     $(BACKEND_OPENROAD) flow/eco.tcl))
 
-# Slew ECO: registers moved to their clock leaf and data driver, or buffers part way along long wires, and those
-# nets routed again. Its router runs on the thread count that the ECO settings fix.
-$(eval $(call stage,bfd_engine,5_slew,5_slew.odb,\
-    $(ENGINE)/5_eco.odb flow/eco_slew.tcl flow/droute.tcl flow/extract.tcl constraints/bfd_engine.func.sdc \
+# Slew ECO: registers moved to their clock leaf and data driver, or buffers part way along long wires; then those
+# nets routed alone in a scratch session, every other net held, and spliced back
+$(eval $(call stage,bfd_engine,5_slew_place,5_slew.placed.odb,\
+    $(ENGINE)/5_eco.odb flow/eco_slew.tcl flow/extract.tcl constraints/bfd_engine.func.sdc \
     flow/settings/bfd_engine/route.tcl flow/settings/bfd_engine/eco.tcl $(call CORNERS_OPEN,bfd_engine),\
-    openroad -no_init -no_splash -exit -threads 4 flow/eco_slew.tcl))
+    $(BACKEND_OPENROAD) flow/eco_slew.tcl))
+$(eval $(call stage,bfd_engine,5_slew,5_slew.odb,\
+    $(ENGINE)/5_slew.placed.odb flow/eco_route.tcl flow/eco_scratch_route.tcl flow/droute.tcl \
+    flow/settings/bfd_engine/design.tcl flow/settings/bfd_engine/route.tcl flow/settings/bfd_engine/eco.tcl,\
+    ECO_ROUTE_INPUT=5_slew.placed ECO_ROUTE_STAGE=5_slew ECO_ROUTE_SETTINGS=flow/settings/bfd_engine/eco.tcl \
+    $(BACKEND_OPENROAD) flow/eco_route.tcl))
 
 # Fill and write the final database, DEF, netlist and GDS. The GDS is written last and stands for all four.
 $(eval $(call stage,bfd_engine,6_final,6_final.gds,\

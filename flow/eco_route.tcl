@@ -3,16 +3,23 @@ set level $::env(LEVEL)
 source flow/settings/$level/design.tcl
 source flow/settings/$level/route.tcl
 set out build/$level
-read_db $out/7_edit.odb
+
+# the database to route and this stage's name: the revision B route unless the flow names others
+set edited [expr {[info exists ::env(ECO_ROUTE_INPUT)] ? $::env(ECO_ROUTE_INPUT) : "7_edit"}]
+set route_stage [expr {[info exists ::env(ECO_ROUTE_STAGE)] ? $::env(ECO_ROUTE_STAGE) : "7_route"}]
+if {[info exists ::env(ECO_ROUTE_SETTINGS)]} {
+    source $::env(ECO_ROUTE_SETTINGS)
+}
+read_db $out/$edited.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 
 # read the touched nets
 set touched [dict create]
-set file [open $out/7_edit.nets.txt]
+set file [open $out/$edited.nets.txt]
 foreach name [split [string trim [read $file]] "\n"] {
     if {[$block findNet $name] eq "NULL"} {
-        error "touched net $name is not in 7_edit.odb"
+        error "touched net $name is not in $edited.odb"
     }
     dict set touched $name 1
 }
@@ -190,10 +197,10 @@ proc find_root {parent node} {
 
 # record every net's wiring before the route
 set wiring_before [block_wiring $block]
-puts "RESULT 7_route: wiring of [dict size $wiring_before] nets recorded"
+puts "RESULT $route_stage: wiring of [dict size $wiring_before] nets recorded"
 
 # write the edited layout for the scratch session
-write_def $out/7_route.in.def
+write_def $out/$route_stage.in.def
 
 # Route the nets in a scratch session from the DEF. Read from this database, the router crashed while it wrote back
 # the access points of held pins, and a route inside it lost the wires of the held nets. Where the router leaves a
@@ -202,10 +209,10 @@ write_def $out/7_route.in.def
 # ECO_ROUTE_BREAK, which damages the result to show that the checks below fail, reuses the last scratch route.
 set routed_nets $touched
 for {set round 1} {![info exists ::env(ECO_ROUTE_BREAK)]} {incr round} {
-    set file [open $out/7_route.nets.txt w]
+    set file [open $out/$route_stage.nets.txt w]
     puts $file [join [dict keys $routed_nets] "\n"]
     close $file
-    set file [open $out/7_route.guides.txt w]
+    set file [open $out/$route_stage.guides.txt w]
     foreach name [dict keys $routed_nets] {
         foreach guide [[$block findNet $name] getGuides] {
             set box [$guide getBox]
@@ -214,12 +221,12 @@ for {set round 1} {![info exists ::env(ECO_ROUTE_BREAK)]} {incr round} {
         }
     }
     close $file
-    puts "RESULT 7_route: round $round routes [dict size $routed_nets] nets"
-    file delete $out/7_route_scratch.drc.rpt
+    puts "RESULT $route_stage: round $round routes [dict size $routed_nets] nets"
+    file delete $out/${route_stage}_scratch.drc.rpt
     exec openroad -no_init -no_splash -exit -threads $route_threads flow/eco_scratch_route.tcl >@ stdout 2>@ stderr
 
     # find held signal nets in the markers that a routed net shares
-    set file [open $out/7_route_scratch.drc.rpt]
+    set file [open $out/${route_stage}_scratch.drc.rpt]
     set released {}
     foreach line [split [read $file] "\n"] {
         if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
@@ -247,10 +254,10 @@ for {set round 1} {![info exists ::env(ECO_ROUTE_BREAK)]} {incr round} {
     foreach name $released {
         dict set routed_nets $name 1
     }
-    puts "RESULT 7_route: round $round leaves markers with held nets, released for the next round: [join $released {, }]"
+    puts "RESULT $route_stage: round $round leaves markers with held nets, released for the next round: [join $released {, }]"
 }
 if {[info exists ::env(ECO_ROUTE_BREAK)]} {
-    set file [open $out/7_route.nets.txt]
+    set file [open $out/$route_stage.nets.txt]
     set routed_nets [dict create]
     foreach name [split [string trim [read $file]] "\n"] {
         dict set routed_nets $name 1
@@ -260,7 +267,7 @@ if {[info exists ::env(ECO_ROUTE_BREAK)]} {
 
 # read the scratch route into a second chip of this database
 set scratch_chip [odb::dbChip_create $db [$db getTech] scratch]
-read_def -chip scratch $out/7_route.scratch.def
+read_def -chip scratch $out/$route_stage.scratch.def
 set scratch_block [$scratch_chip getBlock]
 
 # Splice each routed net's wire into the edited layout, and check that it arrived unchanged.
@@ -299,11 +306,11 @@ dict for {name _} $routed_nets {
             ([join [lrange $open 0 4] {, }])"
     }
 }
-puts "RESULT 7_route: [expr {[dict size $routed_nets] - $open_nets}] of [dict size $routed_nets] routed nets join all\
+puts "RESULT $route_stage: [expr {[dict size $routed_nets] - $open_nets}] of [dict size $routed_nets] routed nets join all\
     their pins"
 
 # Read the written database back and compare every other net's wiring with the edited database's.
-set written $out/7_route.[expr {[info exists ::env(ECO_ROUTE_BREAK)] ? "break" : "new"}].odb
+set written $out/$route_stage.[expr {[info exists ::env(ECO_ROUTE_BREAK)] ? "break" : "new"}].odb
 write_db $written
 set written_db [odb::dbDatabase_create]
 odb::read_db $written_db $written
@@ -326,24 +333,24 @@ dict for {name wiring} $wiring_after {
         lappend failures "net $name is new after the route"
     }
 }
-puts "RESULT 7_route: $compared held nets compared with the edited database, $differ differ"
+puts "RESULT $route_stage: $compared held nets compared with the edited database, $differ differ"
 
 # Stop on any failure, keeping the database for a look. A damaged result must never pass.
 if {[info exists ::env(ECO_ROUTE_BREAK)]} {
     file delete $written
     foreach failure $failures {
-        puts "FAIL 7_route ($::env(ECO_ROUTE_BREAK) damaged): $failure"
+        puts "FAIL $route_stage ($::env(ECO_ROUTE_BREAK) damaged): $failure"
     }
     if {![llength $failures]} {
-        error "7_route: the $::env(ECO_ROUTE_BREAK) damage passed the checks"
+        error "$route_stage: the $::env(ECO_ROUTE_BREAK) damage passed the checks"
     }
     exit 1
 }
 if {[llength $failures]} {
     foreach failure $failures {
-        puts "FAIL 7_route: $failure"
+        puts "FAIL $route_stage: $failure"
     }
-    file rename -force $written $out/7_route.failed.odb
-    error "7_route: [llength $failures] failures"
+    file rename -force $written $out/$route_stage.failed.odb
+    error "$route_stage: [llength $failures] failures"
 }
-file rename -force $written $out/7_route.odb
+file rename -force $written $out/$route_stage.odb

@@ -4,6 +4,13 @@ source flow/droute.tcl
 source flow/settings/$level/design.tcl
 source flow/settings/$level/route.tcl
 set out build/$level
+
+# the database to route and this stage's name: the revision B route unless the flow names others
+set edited [expr {[info exists ::env(ECO_ROUTE_INPUT)] ? $::env(ECO_ROUTE_INPUT) : "7_edit"}]
+set route_stage [expr {[info exists ::env(ECO_ROUTE_STAGE)] ? $::env(ECO_ROUTE_STAGE) : "7_route"}]
+if {[info exists ::env(ECO_ROUTE_SETTINGS)]} {
+    source $::env(ECO_ROUTE_SETTINGS)
+}
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 # read the kit, the macros and the edited layout
@@ -17,16 +24,16 @@ foreach macro $macros {
 foreach lef $block_lefs {
     read_lef $lef
 }
-read_def $out/7_route.in.def
+read_def $out/$route_stage.in.def
 set block [ord::get_db_block]
 
 # Read the nets to route, and take the wires off those that have them.
 set routed_nets [dict create]
-set file [open $out/7_route.nets.txt]
+set file [open $out/$route_stage.nets.txt]
 foreach name [split [string trim [read $file]] "\n"] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
-        error "net $name is not in 7_route.in.def"
+        error "net $name is not in $route_stage.in.def"
     }
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -95,10 +102,10 @@ foreach net [$block getNets] {
     incr held_boxes [hold_net $net]
     incr held
 }
-puts "RESULT 7_route scratch: $held routed nets held as $held_boxes special boxes"
+puts "RESULT $route_stage scratch: $held routed nets held as $held_boxes special boxes"
 
 # give the nets to route their guides from the edited database
-set file [open $out/7_route.guides.txt]
+set file [open $out/$route_stage.guides.txt]
 set guides 0
 set tech [[ord::get_db] getTech]
 foreach line [split [string trim [read $file]] "\n"] {
@@ -111,9 +118,9 @@ foreach line [split [string trim [read $file]] "\n"] {
     incr guides
 }
 close $file
-puts "RESULT 7_route scratch: $guides guides of [dict size $routed_nets] nets to route"
+puts "RESULT $route_stage scratch: $guides guides of [dict size $routed_nets] nets to route"
 
 # route them
 set_routing_layers -signal $signal_routing_layers -clock $clock_routing_layers
-route_in_detail 7_route_scratch $route_eco_end_iteration
-write_def $out/7_route.scratch.def
+route_in_detail ${route_stage}_scratch $route_eco_end_iteration
+write_def $out/$route_stage.scratch.def

@@ -1,11 +1,9 @@
 # Slew ECO on the routed database
 source flow/corners.tcl
-source flow/droute.tcl
 source flow/settings/$level/route.tcl
 source flow/settings/$level/eco.tcl
 load_database 5_eco.odb
 set block [ord::get_db_block]
-set route_threads $eco_route_threads
 
 # Extract in a session of its own, since extraction here would drop the router's patches from the database.
 proc extract_and_read {database spef} {
@@ -297,39 +295,6 @@ global_connect
 check_placement -verbose
 puts "RESULT slew ECO: [expr {[llength [$block getInsts]] - $cells_before}] cells added, [llength $rerouted] nets rerouted"
 write_db $out/5_slew.placed.odb
-
-# Route in detail. Where the router stops with DRT-1231 on pins that it cannot reach past old wires, take those
-# nets' wires off too and route again. The router may name several such pins before it stops.
-set_routing_layers -signal $signal_routing_layers -clock $clock_routing_layers
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {route_in_detail 5_slew $route_eco_end_iteration} message]
-    set messages [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $messages]
-    if {$attempt >= 3 || ![llength $pins]} {
-        error "slew ECO detailed route: $message"
-    }
-    foreach {match pin} $pins {
-        set separator [string last / $pin]
-        set inst [$block findInst [string range $pin 0 $separator-1]]
-        set net [[$inst findITerm [string range $pin $separator+1 end]] getNet]
-        puts "SLEW ECO detailed route: DRT-1231 at $pin, wires of [$net getName] taken off"
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-}
-write_db $out/5_slew.odb
-
-# Extract the routed result and list what is left.
-extract_and_read 5_slew.odb 5_slew.after.spef
-report_corners "after slew ECO"
-set data_left [data_slews $eco_slew_threshold $out/5_slew.after.rpt]
-set clock_left [clock_slews $eco_clock_slew_threshold]
-foreach entry [concat $data_left $clock_left] {
-    puts [format "SLEW ECO left %s: %.1f ps" [lindex $entry 1] [lindex $entry 0]]
-}
-set worst [expr {[llength $data_left] ? [format "%.1f ps" [lindex $data_left 0 0]] : "none"}]
-puts "RESULT slew ECO after: [llength $data_left] data pins above $eco_slew_threshold ps (worst $worst),\
-    [llength $clock_left] register clock pins above $eco_clock_slew_threshold ps"
+set file [open $out/5_slew.placed.nets.txt w]
+puts $file [join $rerouted "\n"]
+close $file

@@ -16,10 +16,11 @@ set eco_macro_clearance 1.5
 # Other nets' M1 and M2 wires this close (um) to a moved or new cell are routed again with it.
 set eco_wire_clearance 0.1
 
-# The incremental route runs on its own fixed thread count, so that it repeats. Its first two iterations still
-# visit every tile of the engine, about 40 minutes each on four threads. The main route held six markers at the
-# ends of the macro keep-outs from its sixth iteration on, so the ECO route ends after the same iteration.
-set eco_route_threads 4
-set route_eco_end_iteration 14
-# Write the markers after every iteration, so that a stopped route still shows where it stands.
+# The changed nets are routed in a scratch session with every other net held as fixed metal (flow/eco_route.tcl):
+# a route of the whole engine's tiles took 40 minutes an iteration on four threads and stopped on DRT-1231 at pins of
+# untouched nets. Each round ends after its iteration 6, and held nets in the markers are routed again in up to two
+# more rounds. The route runs on its own fixed thread count, so that it repeats.
+set route_eco_end_iteration 6
+set route_eco_release_rounds 2
+set route_threads 4
 set route_marker_step 1
