@@ -84,4 +84,5 @@ engine-closure             ECO, extracted, SS setup and FF hold  47.1     0     
 engine-closure             engine whole sign-off (seventh), FAIL 47.1     0        5.3       0        0     6,545
 cluster-closure            global route, spine rows put back     -20.0    -289.7   7.7       0        n/a   n/a
 eco-revb                   engine scratch route, SS and FF hold  22.1     0        7.3       n/a      0     6,504
+eco-revb                   cluster scratch route, SS, FF hold    -2.8     -2.8     -2.6      n/a      0     6,654
 ========================== ===================================== ======== ======== ========= ======== ===== ==========

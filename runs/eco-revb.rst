@@ -117,9 +117,10 @@ open        ``FAIL 7_route (open damaged): routed net net4174 is open: 1 of 84 p
 Engine
 ~~~~~~
 
-``make engine-eco-timing`` from ``7_edit`` on, three threads. The stage took
-1,498 s in two rounds, each about 2 minutes of pin access over every cell and
-3 minutes each for iterations 0 and 1, which still step over the whole die:
+The engine ran through make from ``7_edit`` to its timing reports, on three
+threads. The route stage took 1,498 s in two rounds, each about 2 minutes of
+pin access over every cell and 3 minutes each for iterations 0 and 1, which
+still step over the whole die:
 
 ===== ================================================ =============================== =============
 round nets                                             violations after iterations 0-6 detailed route
@@ -138,8 +139,9 @@ round nets                                             violations after iteratio
 
 The released net runs on M2 beside the new flip-flop, where a route that
 ended after iteration 4 left its end-of-line markers against
-``u_sequencer._2635_`` at (53.3, 105.2) um. The final database and GDS (100.4 MB against 100.3 MB of revision A) followed in
-32 s and the parasitics in 45 s. ``make engine-eco-checks`` passed on
+``u_sequencer._2635_`` at (53.3, 105.2) um. The final database and GDS
+(100.4 MB against 100.3 MB of revision A) followed in 32 s and the
+parasitics in 45 s. ``make engine-eco-checks`` passed on
 ``6_final.odb``, with 56,001 grid wires and vias and 1,650 clock-tree cells
 unchanged and the scan shift through all eight chains.
 
@@ -158,10 +160,62 @@ The worst SS path is the same in both, from ``ld_data[47]`` into
 ``load_data[47]_reg``. Its port budget is taken at the mean clock arrival,
 which the new flip-flop moved, so the 4.6 ps are no gain of the route.
 
+Cluster
+~~~~~~~
+
+The cluster's revision A abstract of the engine, stored with the earlier
+layouts, predates the whole-outline obstructions (they reach 158.033 um), so
+the gate between the engine's revision A and B abstracts stopped the
+cluster. The revision A abstract was written again from the same engine
+layout with the current ``flow/abstract.tcl`` and then equalled revision B's
+from ``MACRO`` on. Note that the cluster's database still holds the older
+engine abstract.
+
+The cluster ran through make from ``7_edit`` to its timing reports, on three
+threads. The route stage took 3,077 s in two rounds, each about 4 minutes of
+pin access and 8 to 11 minutes each for iterations 0 and 1:
+
+===== ========================================== =============================== =============
+round nets                                       violations after iterations 0-5 detailed route
+===== ========================================== =============================== =============
+1     55 touched                                 85, 17, 10, 4, 4, 4             1,331 s
+2     and ``status_push``, ``u_channel7._467_``  81, 15, 5, 0                    1,098 s
+===== ========================================== =============================== =============
+
+.. code-block:: text
+
+   RESULT 7_route scratch: 37526 routed nets held as 749065 special boxes
+   RESULT 7_route_scratch detailed route: 0 violations
+   RESULT 7_route: 57 of 57 routed nets join all their pins
+   RESULT 7_route: 37601 held nets compared with the edited database, 0 differ
+
+The final database and GDS (194.0 MB) took 55 s, the parasitics 29 s.
+``make cluster-eco-checks`` passed: 102,287 grid wires and vias and 2,275
+clock-tree cells unchanged, the five new flip-flops on a leaf and in chain 4,
+and the scan shift through all nine chains. Timing, with revision A
+extracted and timed again by the same scripts:
+
+======================= ======================== ========================
+figure (``6_timing_*``) revision A               revision B
+======================= ======================== ========================
+func, SS: setup, hold   +54.3 ps, +21.8 ps       -2.8 ps, +21.2 ps
+func, FF: setup, hold   +224.6 ps, -2.6 ps       +224.5 ps, -2.6 ps
+shift, SS: hold         +35.0 ps                 +35.0 ps
+shift, FF: hold         +5.2 ps                  +5.2 ps
+======================= ======================== ========================
+
+The SS setup miss runs from ``u_channel7.reset_out_n_reg`` into the clock
+gate of ``u_data_fifo.entry[14]``. The change takes the inverted reset for
+five gates at x = 1,380 um from that register's output at x = 1,215 um, so
+the net ``u_channel7._67_`` grew from 0.3 to 20.2 fF of wire and the
+register's clock-to-output from 75.7 to 191.9 ps. The route made that wire
+as the edit asked; the edit should take the reset from a source near the
+new gates or buffer it. The FF hold miss at ``in_tready`` is revision A's.
+
 Not run
 -------
 
-The cluster's route, final database and timing; a valid final database,
-timing and views of the engine; ``make engine-eco-checks-test`` through make (its five cases
-were run by hand on ``7_edit.odb``, with the results above); sign-off's
-timing, routing, DRC and LVS on revision B.
+Sign-off's timing, routing, DRC and LVS on revision B; ``make
+engine-eco-checks-test`` through make; the route test on damaged splices of
+the cluster (the engine's covers the same script). Each round of the route still steps the
+router's iterations 0 and 1 over the whole die, which is most of its time.

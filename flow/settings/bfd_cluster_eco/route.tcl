@@ -1,3 +1,8 @@
 # Cluster revision B routing settings
 source flow/settings/bfd_cluster/route.tcl
-set route_threads 4
+
+# The scratch session routes the touched nets alone, so each round can run to iteration 6 as in the engine, with
+# up to two more rounds for held signal nets in the markers.
+set route_eco_end_iteration 6
+set route_eco_release_rounds 2
+set route_threads 3

@@ -42,8 +42,11 @@ because no new whole run has been made.
 * Revision B (early stop in every engine, read-refresh status bit at the top)
   is specified, modelled and patched (`eco/`), its benches pass on both
   levels, and its ECO stages edit and place both levels' routed revision-A
-  databases within 0.05% of their cells; routing only the touched nets is
-  not solved yet (`runs/eco-revb.rst`).
+  databases within 0.05% of their cells and route the touched nets alone,
+  with every other net's wiring kept, to zero router violations. On the
+  earlier revision-A layouts the cluster's revision B misses setup at SS by
+  2.8 ps on the reset that the change draws across the status FIFO
+  (`runs/eco-revb.rst`).
 
 The engine's seventh whole run, on the rebuilt engine, is recorded in
 `runs/engine-closure.rst`. The cluster's last whole run is its first (SIGNOFF
