@@ -85,4 +85,5 @@ engine-closure             engine whole sign-off (seventh), FAIL 47.1     0     
 cluster-closure            global route, spine rows put back     -20.0    -289.7   7.7       0        n/a   n/a
 eco-revb                   engine scratch route, SS and FF hold  22.1     0        7.3       n/a      0     6,504
 eco-revb                   cluster scratch route, SS, FF hold    -2.8     -2.8     -2.6      n/a      0     6,654
+eco-revb                   engine sign-off routing check, FAIL   n/a      n/a      n/a       n/a      17    n/a
 ========================== ===================================== ======== ======== ========= ======== ===== ==========

@@ -143,7 +143,35 @@ ended after iteration 4 left its end-of-line markers against
 (100.4 MB against 100.3 MB of revision A) followed in 32 s and the
 parasitics in 45 s. ``make engine-eco-checks`` passed on
 ``6_final.odb``, with 56,001 grid wires and vias and 1,650 clock-tree cells
-unchanged and the scan shift through all eight chains.
+unchanged and the scan shift through all eight chains, and ``make
+engine-eco-checks-test`` saw each of its six damages fail.
+
+The router's own count is not the layout's. ``signoff run
+signoff/bfd_engine_eco.toml --only routing`` (1,386 s) failed with 17
+markers and 3 shorts in its trace, and found no open:
+
+.. code-block:: text
+
+   Short/M2: inst:u_sequencer.early_stop_off_reg and net2668 at 53.163 105.111 um
+   Short/M2: net2668 and u_sequencer._2635_ at 53.017 105.183 um
+   Short/M2: net4341 and u_syndrome.gen_bank[1].u_bank._1217_ at 53.235 105.255 um
+   Corner Spacing/M3: eco_early_stop_off_data and u_syndrome.gen_bank[1].u_bank._3367_ at 55.071 103.079 um
+   fail shorts: 3 shorts: eco_early_stop_off_data to net2668 on M2 at 52.821 105.183 um, ...
+
+Three of them lie at the channel buffer macro's edge at (51.6, 85.7) um,
+where revision A's route left its markers. The other 14 are the change's.
+Six are M2 shorts at the new flip-flop, which the edit placed on fill under
+the M2 wires of four held nets (``net2668``, ``net3700``,
+``u_bank._3435_``, ``u_bank._1217_``): the cell's M2 obstructions meet
+them, and so do the routed wires at its pins. Eight are corner-spacing
+markers on M2 and M3 between routed and held nets. The scratch router reports
+none of them, since it does not check held metal against a new cell (both
+are fixed) and it appears to hold routed wires to fewer rules against
+special wires than against ordinary ones. The stage should therefore run the
+router's checker (``drt::check_drc``) around the routed nets and the new
+cells of the spliced database, where every net is ordinary, and route the
+held nets in its markers in the next round, and the edit should not place a
+cell with M2 shapes under held M2 wires. Neither is done yet.
 
 Timing, with revision A extracted and timed again by the same scripts:
 
@@ -215,7 +243,7 @@ new gates or buffer it. The FF hold miss at ``in_tready`` is revision A's.
 Not run
 -------
 
-Sign-off's timing, routing, DRC and LVS on revision B; ``make
-engine-eco-checks-test`` through make; the route test on damaged splices of
-the cluster (the engine's covers the same script). Each round of the route still steps the
+Sign-off's timing, DRC and LVS on revision B, and its routing check on the
+cluster, whose new cells were placed on fill in the same way; the route test
+on damaged splices of the cluster (the engine's covers the same script). Each round of the route still steps the
 router's iterations 0 and 1 over the whole die, which is most of its time.

@@ -43,9 +43,11 @@ because no new whole run has been made.
   is specified, modelled and patched (`eco/`), its benches pass on both
   levels, and its ECO stages edit and place both levels' routed revision-A
   databases within 0.05% of their cells and route the touched nets alone,
-  with every other net's wiring kept, to zero router violations. On the
-  earlier revision-A layouts the cluster's revision B misses setup at SS by
-  2.8 ps on the reset that the change draws across the status FIFO
+  with every other net's wiring kept. On the earlier revision-A layouts the
+  router reports no violation, but sign-off's routing check finds 14 markers
+  at the engine's change (shorts under the new flip-flop and corner spacing
+  to held wires), and the cluster's revision B misses setup at SS by 2.8 ps
+  on the reset that the change draws across the status FIFO
   (`runs/eco-revb.rst`).
 
 The engine's seventh whole run, on the rebuilt engine, is recorded in
