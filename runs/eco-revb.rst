@@ -171,7 +171,11 @@ special wires than against ordinary ones. The stage should therefore run the
 router's checker (``drt::check_drc``) around the routed nets and the new
 cells of the spliced database, where every net is ordinary, and route the
 held nets in its markers in the next round, and the edit should not place a
-cell with M2 shapes under held M2 wires. Neither is done yet.
+cell with M2 shapes under held M2 wires. Neither is done yet. A trial
+``drt::check_drc`` on ``7_route.odb`` over the box of the routed nets' cells
+(15.3 to 96.1 um by 45.4 to 130.4 um) took 425 s on three threads and found
+218 markers, of which exactly these 14 name a routed net or the new cell.
+The other 204 name held nets and macros alone.
 
 Timing, with revision A extracted and timed again by the same scripts:
 
