@@ -159,7 +159,8 @@ markers and 3 shorts in its trace, and found no open:
    fail shorts: 3 shorts: eco_early_stop_off_data to net2668 on M2 at 52.821 105.183 um, ...
 
 Three of them lie at the channel buffer macro's edge at (51.6, 85.7) um,
-where revision A's route left its markers. The other 14 are the change's.
+and the same check on revision A (1,390 s) failed on those three alone, with
+no short in its trace. The other 14 are the change's.
 Six are M2 shorts at the new flip-flop, which the edit placed on fill under
 the M2 wires of four held nets (``net2668``, ``net3700``,
 ``u_bank._3435_``, ``u_bank._1217_``): the cell's M2 obstructions meet
