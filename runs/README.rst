@@ -86,4 +86,6 @@ cluster-closure            global route, spine rows put back     -20.0    -289.7
 handoff-views              views of engine A, cluster's first    n/a      n/a      n/a       n/a      n/a   n/a
 engine-closure             slew ECO route, DRT-1231 in iter 2    n/a      n/a      n/a       n/a      484   n/a
 eco-revb                   engine scratch route, SS and FF hold  22.1     0        7.3       n/a      0     6,504
+eco-revb                   cluster scratch route, SS, FF hold    -2.8     -2.8     -2.6      n/a      0     6,654
+eco-revb                   engine sign-off routing check, FAIL   n/a      n/a      n/a       n/a      17    n/a
 ========================== ===================================== ======== ======== ========= ======== ===== ==========

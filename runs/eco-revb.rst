@@ -117,9 +117,10 @@ open        ``FAIL 7_route (open damaged): routed net net4174 is open: 1 of 84 p
 Engine
 ~~~~~~
 
-``make engine-eco-timing`` from ``7_edit`` on, three threads. The stage took
-1,498 s in two rounds, each about 2 minutes of pin access over every cell and
-3 minutes each for iterations 0 and 1, which still step over the whole die:
+The engine ran through make from ``7_edit`` to its timing reports, on three
+threads. The route stage took 1,498 s in two rounds, each about 2 minutes of
+pin access over every cell and 3 minutes each for iterations 0 and 1, which
+still step over the whole die:
 
 ===== ================================================ =============================== =============
 round nets                                             violations after iterations 0-6 detailed route
@@ -138,10 +139,44 @@ round nets                                             violations after iteratio
 
 The released net runs on M2 beside the new flip-flop, where a route that
 ended after iteration 4 left its end-of-line markers against
-``u_sequencer._2635_`` at (53.3, 105.2) um. The final database and GDS (100.4 MB against 100.3 MB of revision A) followed in
-32 s and the parasitics in 45 s. ``make engine-eco-checks`` passed on
+``u_sequencer._2635_`` at (53.3, 105.2) um. The final database and GDS
+(100.4 MB against 100.3 MB of revision A) followed in 32 s and the
+parasitics in 45 s. ``make engine-eco-checks`` passed on
 ``6_final.odb``, with 56,001 grid wires and vias and 1,650 clock-tree cells
-unchanged and the scan shift through all eight chains.
+unchanged and the scan shift through all eight chains, and ``make
+engine-eco-checks-test`` saw each of its six damages fail.
+
+The router's own count is not the layout's. ``signoff run
+signoff/bfd_engine_eco.toml --only routing`` (1,386 s) failed with 17
+markers and 3 shorts in its trace, and found no open:
+
+.. code-block:: text
+
+   Short/M2: inst:u_sequencer.early_stop_off_reg and net2668 at 53.163 105.111 um
+   Short/M2: net2668 and u_sequencer._2635_ at 53.017 105.183 um
+   Short/M2: net4341 and u_syndrome.gen_bank[1].u_bank._1217_ at 53.235 105.255 um
+   Corner Spacing/M3: eco_early_stop_off_data and u_syndrome.gen_bank[1].u_bank._3367_ at 55.071 103.079 um
+   fail shorts: 3 shorts: eco_early_stop_off_data to net2668 on M2 at 52.821 105.183 um, ...
+
+Three of them lie at the channel buffer macro's edge at (51.6, 85.7) um,
+and the same check on revision A (1,390 s) failed on those three alone, with
+no short in its trace. The other 14 are the change's.
+Six are M2 shorts at the new flip-flop, which the edit placed on fill under
+the M2 wires of four held nets (``net2668``, ``net3700``,
+``u_bank._3435_``, ``u_bank._1217_``): the cell's M2 obstructions meet
+them, and so do the routed wires at its pins. Eight are corner-spacing
+markers on M2 and M3 between routed and held nets. The scratch router reports
+none of them, since it does not check held metal against a new cell (both
+are fixed) and it appears to hold routed wires to fewer rules against
+special wires than against ordinary ones. The stage should therefore run the
+router's checker (``drt::check_drc``) around the routed nets and the new
+cells of the spliced database, where every net is ordinary, and route the
+held nets in its markers in the next round, and the edit should not place a
+cell with M2 shapes under held M2 wires. Neither is done yet. A trial
+``drt::check_drc`` on ``7_route.odb`` over the box of the routed nets' cells
+(15.3 to 96.1 um by 45.4 to 130.4 um) took 425 s on three threads and found
+218 markers, of which exactly these 14 name a routed net or the new cell.
+The other 204 name held nets and macros alone.
 
 Timing, with revision A extracted and timed again by the same scripts:
 
@@ -158,10 +193,62 @@ The worst SS path is the same in both, from ``ld_data[47]`` into
 ``load_data[47]_reg``. Its port budget is taken at the mean clock arrival,
 which the new flip-flop moved, so the 4.6 ps are no gain of the route.
 
+Cluster
+~~~~~~~
+
+The cluster's revision A abstract of the engine, stored with the earlier
+layouts, predates the whole-outline obstructions (they reach 158.033 um), so
+the gate between the engine's revision A and B abstracts stopped the
+cluster. The revision A abstract was written again from the same engine
+layout with the current ``flow/abstract.tcl`` and then equalled revision B's
+from ``MACRO`` on. Note that the cluster's database still holds the older
+engine abstract.
+
+The cluster ran through make from ``7_edit`` to its timing reports, on three
+threads. The route stage took 3,077 s in two rounds, each about 4 minutes of
+pin access and 8 to 11 minutes each for iterations 0 and 1:
+
+===== ========================================== =============================== =============
+round nets                                       violations after iterations 0-5 detailed route
+===== ========================================== =============================== =============
+1     55 touched                                 85, 17, 10, 4, 4, 4             1,331 s
+2     and ``status_push``, ``u_channel7._467_``  81, 15, 5, 0                    1,098 s
+===== ========================================== =============================== =============
+
+.. code-block:: text
+
+   RESULT 7_route scratch: 37526 routed nets held as 749065 special boxes
+   RESULT 7_route_scratch detailed route: 0 violations
+   RESULT 7_route: 57 of 57 routed nets join all their pins
+   RESULT 7_route: 37601 held nets compared with the edited database, 0 differ
+
+The final database and GDS (194.0 MB) took 55 s, the parasitics 29 s.
+``make cluster-eco-checks`` passed: 102,287 grid wires and vias and 2,275
+clock-tree cells unchanged, the five new flip-flops on a leaf and in chain 4,
+and the scan shift through all nine chains. Timing, with revision A
+extracted and timed again by the same scripts:
+
+======================= ======================== ========================
+figure (``6_timing_*``) revision A               revision B
+======================= ======================== ========================
+func, SS: setup, hold   +54.3 ps, +21.8 ps       -2.8 ps, +21.2 ps
+func, FF: setup, hold   +224.6 ps, -2.6 ps       +224.5 ps, -2.6 ps
+shift, SS: hold         +35.0 ps                 +35.0 ps
+shift, FF: hold         +5.2 ps                  +5.2 ps
+======================= ======================== ========================
+
+The SS setup miss runs from ``u_channel7.reset_out_n_reg`` into the clock
+gate of ``u_data_fifo.entry[14]``. The change takes the inverted reset for
+five gates at x = 1,380 um from that register's output at x = 1,215 um, so
+the net ``u_channel7._67_`` grew from 0.3 to 20.2 fF of wire and the
+register's clock-to-output from 75.7 to 191.9 ps. The route made that wire
+as the edit asked; the edit should take the reset from a source near the
+new gates or buffer it. The FF hold miss at ``in_tready`` is revision A's.
+
 Not run
 -------
 
-The cluster's route, final database and timing; a valid final database,
-timing and views of the engine; ``make engine-eco-checks-test`` through make (its five cases
-were run by hand on ``7_edit.odb``, with the results above); sign-off's
-timing, routing, DRC and LVS on revision B.
+Sign-off's timing, DRC and LVS on revision B, and its routing check on the
+cluster, whose new cells were placed on fill in the same way; the route test
+on damaged splices of the cluster (the engine's covers the same script). Each round of the route still steps the
+router's iterations 0 and 1 over the whole die, which is most of its time.
