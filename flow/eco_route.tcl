@@ -202,12 +202,124 @@ puts "RESULT $route_stage: wiring of [dict size $wiring_before] nets recorded"
 # write the edited layout for the scratch session
 write_def $out/$route_stage.in.def
 
+# The held signal nets that share a marker of a report with a routed net, or with a cell that has a pin on one.
+proc held_in_markers {report routed_nets} {
+    set block [ord::get_db_block]
+    set file [open $report]
+    set released {}
+    foreach line [split [read $file] "\n"] {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        set names {}
+        set shared 0
+        foreach source [split [string trim $sources]] {
+            if {[string match net:* $source]} {
+                set name [string range $source 4 end]
+                lappend names $name
+                if {[dict exists $routed_nets $name]} {
+                    set shared 1
+                }
+            } elseif {[string match inst:* $source]} {
+                set inst [$block findInst [string range $source 5 end]]
+                if {$inst eq "NULL"} continue
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [dict exists $routed_nets [$net getName]]} {
+                        set shared 1
+                    }
+                }
+            }
+        }
+        if {!$shared} continue
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [dict exists $routed_nets $name] || [$net getSigType] ne "SIGNAL"} continue
+            if {[$net getWire] eq "NULL" || ![llength [$net getGuides]] || $name in $released} continue
+            lappend released $name
+        }
+    }
+    close $file
+    return $released
+}
+
+# Splice each routed net's wire from the scratch route into the edited layout, and return what did not arrive
+# unchanged.
+proc splice_scratch {routed_nets} {
+    global db block out route_stage
+    set scratch_chip [odb::dbChip_create $db [$db getTech] scratch]
+    read_def -chip scratch $out/$route_stage.scratch.def
+    set scratch_block [$scratch_chip getBlock]
+    set failures {}
+    dict for {name _} $routed_nets {
+        set net [$block findNet $name]
+        set routed [$scratch_block findNet $name]
+        if {[$routed getWire] eq "NULL"} {
+            lappend failures "routed net $name has no wire after the scratch route"
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        set wire [odb::dbWire_create $net]
+        $wire append [$routed getWire]
+        if {[wire_text $wire] ne [wire_text [$routed getWire]]} {
+            lappend failures "routed net $name: the spliced wire differs from the scratch route's"
+        }
+    }
+    odb::dbChip_destroy $scratch_chip
+    return $failures
+}
+
+# Check the spliced layout around the routed nets and their cells with the router's own checker, where every net is
+# ordinary again. The scratch router holds routed wires to fewer rules against special wires, and never checks held
+# metal against a moved or new cell (both fixed), so corner spacing to held wires and shorts under new cells showed
+# only in sign-off's routing check.
+proc check_spliced {routed_nets round} {
+    global block out route_stage
+    set x_min {}
+    foreach name [dict keys $routed_nets] {
+        set net [$block findNet $name]
+        set boxes {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {$x_min eq ""} {
+                lassign $box x_min y_min x_max y_max
+            }
+            set x_min [expr {min($x_min, $x0)}]
+            set y_min [expr {min($y_min, $y0)}]
+            set x_max [expr {max($x_max, $x1)}]
+            set y_max [expr {max($y_max, $y1)}]
+        }
+    }
+    set margin [ord::microns_to_dbu 1.0]
+    set area [list [expr {$x_min - $margin}] [expr {$y_min - $margin}] [expr {$x_max + $margin}] \
+        [expr {$y_max + $margin}]]
+    set report $out/$route_stage.check$round.rpt
+    file delete $report
+    drt::check_drc -box $area -output_file $report
+    if {![file exists $report]} {
+        error "$route_stage: the router's checker wrote no report for round $round"
+    }
+    set released [held_in_markers $report $routed_nets]
+    puts [format "RESULT %s: round %d checked over (%.1f %.1f) to (%.1f %.1f) um, %d held nets in markers with routed\
+        nets or their cells" $route_stage $round {*}[lmap value $area {ord::dbu_to_microns $value}] [llength $released]]
+    return $released
+}
+
 # Route the nets in a scratch session from the DEF. Read from this database, the router crashed while it wrote back
-# the access points of held pins, and a route inside it lost the wires of the held nets. Where the router leaves a
-# marker between a routed net and a held signal net, that held net is routed again with them in the next round, as
-# the held wiring may leave a pin of a new cell no access. Clock nets are always held.
-# ECO_ROUTE_BREAK, which damages the result to show that the checks below fail, reuses the last scratch route.
+# the access points of held pins, and a route inside it lost the wires of the held nets. Where the router, or the
+# check of the spliced layout, leaves a marker between a routed net and a held signal net, that held net is routed
+# again with them in the next round, as the held wiring may leave a pin of a new cell no access. Clock nets are always
+# held. ECO_ROUTE_BREAK, which damages the result to show that the checks below fail, reuses the last scratch route.
 set routed_nets $touched
+set failures {}
 for {set round 1} {![info exists ::env(ECO_ROUTE_BREAK)]} {incr round} {
     set file [open $out/$route_stage.nets.txt w]
     puts $file [join [dict keys $routed_nets] "\n"]
@@ -224,32 +336,11 @@ for {set round 1} {![info exists ::env(ECO_ROUTE_BREAK)]} {incr round} {
     puts "RESULT $route_stage: round $round routes [dict size $routed_nets] nets"
     file delete $out/${route_stage}_scratch.drc.rpt
     exec openroad -no_init -no_splash -exit -threads $route_threads flow/eco_scratch_route.tcl >@ stdout 2>@ stderr
-
-    # find held signal nets in the markers that a routed net shares
-    set file [open $out/${route_stage}_scratch.drc.rpt]
-    set released {}
-    foreach line [split [read $file] "\n"] {
-        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-        set names {}
-        set shared 0
-        foreach source [split [string trim $sources]] {
-            if {[string match net:* $source]} {
-                set name [string range $source 4 end]
-                lappend names $name
-                if {[dict exists $routed_nets $name]} {
-                    set shared 1
-                }
-            }
-        }
-        if {!$shared} continue
-        foreach name $names {
-            set net [$block findNet $name]
-            if {$net eq "NULL" || [dict exists $routed_nets $name] || [$net getSigType] ne "SIGNAL"} continue
-            if {[$net getWire] eq "NULL" || ![llength [$net getGuides]] || $name in $released} continue
-            lappend released $name
-        }
+    set failures [splice_scratch $routed_nets]
+    set released [held_in_markers $out/${route_stage}_scratch.drc.rpt $routed_nets]
+    if {![llength $released]} {
+        set released [check_spliced $routed_nets $round]
     }
-    close $file
     if {![llength $released] || $round > $route_eco_release_rounds} break
     foreach name $released {
         dict set routed_nets $name 1
@@ -263,32 +354,8 @@ if {[info exists ::env(ECO_ROUTE_BREAK)]} {
         dict set routed_nets $name 1
     }
     close $file
+    set failures [splice_scratch $routed_nets]
 }
-
-# read the scratch route into a second chip of this database
-set scratch_chip [odb::dbChip_create $db [$db getTech] scratch]
-read_def -chip scratch $out/$route_stage.scratch.def
-set scratch_block [$scratch_chip getBlock]
-
-# Splice each routed net's wire into the edited layout, and check that it arrived unchanged.
-set failures {}
-dict for {name _} $routed_nets {
-    set net [$block findNet $name]
-    set routed [$scratch_block findNet $name]
-    if {[$routed getWire] eq "NULL"} {
-        lappend failures "routed net $name has no wire after the scratch route"
-        continue
-    }
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    set wire [odb::dbWire_create $net]
-    $wire append [$routed getWire]
-    if {[wire_text $wire] ne [wire_text [$routed getWire]]} {
-        lappend failures "routed net $name: the spliced wire differs from the scratch route's"
-    }
-}
-odb::dbChip_destroy $scratch_chip
 
 # damage the result on request
 if {[info exists ::env(ECO_ROUTE_BREAK)]} {
