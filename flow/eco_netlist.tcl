@@ -135,29 +135,40 @@ proc eco_gate {master name inputs {output ""}} {
 }
 
 # Move every load of a net to another net, leaving scan inputs on the old one, so that the edit changes the function
-# and the chains shift as before. A repeater that feeds scan inputs alone stays too.
-proc eco_scan_only {iterm} {
+# and the chains shift as before. A repeater that feeds scan inputs alone stays too. A buffer that feeds both keeps
+# its scan inputs, and its other loads move to the new net.
+proc eco_load_kind {iterm} {
     if {[[$iterm getMTerm] getName] eq "SI"} {
-        return 1
+        return scan
     }
     set inst [$iterm getInst]
     if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
-        return 0
+        return logic
     }
-    set loads [lmap load [[eco_net_of $inst Y] getITerms] {expr {[$load isOutputSignal] ? [continue] : $load}}]
-    set scan [llength [lmap load $loads {expr {[eco_scan_only $load] ? 1 : [continue]}}]]
-    if {$scan && $scan < [llength $loads]} {
-        error "ECO: repeater [$inst getName] feeds scan inputs and logic alike"
-    }
-    return [expr {$scan > 0}]
+    set kinds [lsort -unique [lmap load [[eco_net_of $inst Y] getITerms] {
+        expr {[$load isOutputSignal] ? [continue] : [eco_load_kind $load]}
+    }]]
+    return [expr {[llength $kinds] == 1 ? $kinds : "mixed"}]
 }
 
 proc eco_move_loads {from to} {
     set moved 0
     foreach iterm [$from getITerms] {
-        if {[$iterm isOutputSignal] || [eco_scan_only $iterm]} continue
-        eco_connect [$iterm getInst] [[$iterm getMTerm] getName] $to
-        incr moved
+        if {[$iterm isOutputSignal]} continue
+        switch [eco_load_kind $iterm] {
+            logic {
+                eco_connect [$iterm getInst] [[$iterm getMTerm] getName] $to
+                incr moved
+            }
+            mixed {
+                set inst [$iterm getInst]
+                if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                    error "ECO: inverter [$inst getName] feeds scan inputs and logic alike"
+                }
+                puts "ECO [$inst getName]: repeater keeps its scan loads, its other loads move to [$to getName]"
+                incr moved [eco_move_loads [eco_net_of $inst Y] $to]
+            }
+        }
     }
     if {$moved == 0} {
         error "ECO: net [$from getName] has no functional load to move"

@@ -172,7 +172,8 @@ special wires than against ordinary ones. The stage should therefore run the
 router's checker (``drt::check_drc``) around the routed nets and the new
 cells of the spliced database, where every net is ordinary, and route the
 held nets in its markers in the next round, and the edit should not place a
-cell with M2 shapes under held M2 wires. Neither is done yet. A trial
+cell with M2 shapes under held M2 wires. The first is now in the stage (see
+"Check of the spliced layout" below); the second is not. A trial
 ``drt::check_drc`` on ``7_route.odb`` over the box of the routed nets' cells
 (15.3 to 96.1 um by 45.4 to 130.4 um) took 425 s on three threads and found
 218 markers, of which exactly these 14 name a routed net or the new cell.
@@ -252,3 +253,29 @@ Sign-off's timing, DRC and LVS on revision B, and its routing check on the
 cluster, whose new cells were placed on fill in the same way; the route test
 on damaged splices of the cluster (the engine's covers the same script). Each round of the route still steps the
 router's iterations 0 and 1 over the whole die, which is most of its time.
+
+Check of the spliced layout
+---------------------------
+
+The route stage now splices the scratch route back after every round and
+runs the router's checker (``drt::check_drc``) over the box of the routed
+nets' guides and cells, 1 um wider, where every net is ordinary again. Held
+signal nets in a marker with a routed net, or with a cell that has a pin on
+a routed net, are routed in the next round, as are those in the scratch
+router's own markers. The stage was first used by the engine's slew ECO of
+revision A (``runs/engine-closure.rst``), where sign-off's routing check had
+found 20 corner-spacing markers between routed and held nets and its DRC 3
+of rule M3.S.6 at them:
+
+.. code-block:: text
+
+   RESULT 5_slew: round 1 checked over (1.2 -0.4) to (101.3 112.2) um, 19 held nets in markers with routed nets or their cells
+   RESULT 5_slew: round 2 routes 121 nets
+   RESULT 5_slew: round 2 checked over (1.2 -0.4) to (101.3 112.2) um, 0 held nets in markers with routed nets or their cells
+   RESULT 5_slew: 121 of 121 routed nets join all their pins
+   RESULT 5_slew: 45680 held nets compared with the edited database, 0 differ
+
+Each check took about two minutes there, and each round about 15 minutes on
+four threads. The revision B stages were run again on the final revision A
+engine with it; their figures are in the engine's revision B section below
+where they were made.
