@@ -301,9 +301,14 @@ proc check_spliced {routed_nets round} {
     set margin [ord::microns_to_dbu 1.0]
     set area [list [expr {$x_min - $margin}] [expr {$y_min - $margin}] [expr {$x_max + $margin}] \
         [expr {$y_max + $margin}]]
+    # Check a written copy in a session of its own: a second check in one session saw the layout of the first.
     set report $out/$route_stage.check$round.rpt
+    set database $out/$route_stage.check$round.odb
     file delete $report
-    drt::check_drc -box $area -output_file $report
+    write_db $database
+    exec env CHECK_DATABASE=$database CHECK_BOX=$area CHECK_REPORT=$report openroad -no_init -no_splash -exit \
+        -threads $::route_threads flow/eco_route_check.tcl >@ stdout 2>@ stderr
+    file delete $database
     if {![file exists $report]} {
         error "$route_stage: the router's checker wrote no report for round $round"
     }
