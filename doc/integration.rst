@@ -228,14 +228,16 @@ What is open
 
 Neither level is signed off in either revision.
 
-* ``bfd_engine``, revision A: its seventh whole sign-off run failed on one
-  register clock pin's slew at TT (82.4 ps against 60 ps) and stays open on
-  six slew pins of the channel register at SS. Its views are those of that
-  layout.
-* ``bfd_cluster``, revision A: the current build has reached global route,
-  where setup misses by 20.0 ps at SS on input ports into the dispatch. Its
-  detailed route, final layout and views are not made, so its hand-off
-  targets stop on the missing final database. Its last final layout, of its
+* ``bfd_engine``, revision A: its ninth whole sign-off run fails only on 15
+  corner-spacing markers that the slew ECO's route left beside held wires.
+  Slew, clock slew, timing, DRC, LVS and IR drop pass. The views named above
+  (power, latencies) are of the seventh run's layout; the ninth run's layout
+  differs by 25 buffers and one moved register in the channel between the
+  channel buffers.
+* ``bfd_cluster``, revision A: the current build is in its detailed route
+  (1,297 router markers after its first three iterations). Its final
+  layout and views are not made, so its hand-off targets stop on the
+  missing final database. Its last final layout, of its
   first whole run, failed sign-off on router markers, LVS shorts, slew, port
   skew and hold at ``in_tready``, which the current build addresses.
 * Revision B: the ECOs edit and place both levels within 0.05% of their

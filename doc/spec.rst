@@ -311,10 +311,11 @@ macro                        instances         size (um)       lower left (um)  
 The channel buffers stand in the south-west corner with their pin edges
 facing each other across a 16 um channel, so the western one is mirrored.
 That channel holds the channel register, where the read data of both macros
-(2 x 128 bits) meet. Both misses that the engine's last sign-off run left
-open lie in this channel: six D pins of the channel register over the slew
-limit, and one of its clock pins. The channel needs more room, or buffers
-for those wires, in a next floorplan. The decision macros stand
+(2 x 128 bits) meet. Placement left a few of the register's flip-flops north
+of the channel, up to 49 um from their data drivers, and one east of the
+east buffer, away from its clock leaf. A slew ECO after routing moves such a
+flip-flop back between its leaf and driver, or buffers its wire, since the
+channel has no room to spare. The decision macros stand
 on the east edge, pins facing the lanes. The height left by three macros,
 155.52 - 3 x 33.60 = 54.72 um, is spread evenly: 18.24 um between
 neighbours and half of that at the ends, each place rounded to 2.16 um. The

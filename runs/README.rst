@@ -88,4 +88,9 @@ engine-closure             slew ECO route, DRT-1231 in iter 2    n/a      n/a   
 eco-revb                   engine scratch route, SS and FF hold  22.1     0        7.3       n/a      0     6,504
 eco-revb                   cluster scratch route, SS, FF hold    -2.8     -2.8     -2.6      n/a      0     6,654
 eco-revb                   engine sign-off routing check, FAIL   n/a      n/a      n/a       n/a      17    n/a
+cluster-timing             global route, two small hold cells    -1.2     -1.2     7.6       0        n/a   n/a
+engine-closure             slew ECO, scratch route, sign-off 8th 49.7     0        5.4       0        0     6,548
+engine-closure             same, checked rounds, sign-off 9th    49.5     0        5.4       0        0     6,548
+cluster-closure            detailed route, iterations 0 to 2     n/a      n/a      n/a       n/a      1,297 n/a
+eco-revb                   engine B on the final engine, timing  -63.3    -708.8   5.6       n/a      0     n/a
 ========================== ===================================== ======== ======== ========= ======== ===== ==========

@@ -45,3 +45,29 @@ and hold met at both corners. Setup at SS now misses by 20.0 ps (TNS
 ``in_tdata[241]``): the input budget counts from the mean register arrival,
 which the broken spine had moved 170 ps later. That input class is the next
 fix before the detailed route, which has not been started.
+
+Detailed route, first piece
+---------------------------
+
+The main build's detailed route started from the global route with the
+dispatch input fix (``runs/cluster-timing.rst``), on eight threads beside the
+engine's ECO and sign-off runs. Its first piece (iterations 0 to 2) took
+14,021 s and wrote ``5_route.part1.odb``:
+
+========= ====================== ======================
+iteration this route             first whole run's route
+                                 (12 threads)
+========= ====================== ======================
+0         12,551 (89 min)        22,734 (24 min)
+1         2,055 (112 min)        7,410 (33 min)
+2         1,297 (27 min)         6,287 (18 min)
+========= ====================== ======================
+
+The counts are the router's own. After iteration 2, 1,139 of the 1,297
+markers lie in the collector's span (east of x = 1,382 um), 50 in the
+dispatch span, 49 in the channels and 59 over the engines; 264 are
+end-of-line keep-outs on M2, 152 and 118 metal spacing on M3 and M2, and 125
+shorts on M2 and M3. The earlier route had 973 of 1,365 markers in the
+collector's span after the hold ECO's iteration, so the padding there has not
+lowered that region's count at this point. The second piece (iterations 3
+to 12) was running when this record was written; no later figure exists.

@@ -279,3 +279,42 @@ Each check took about two minutes there, and each round about 15 minutes on
 four threads. The revision B stages were run again on the final revision A
 engine with it; their figures are in the engine's revision B section below
 where they were made.
+
+Engine revision B on the final revision A engine
+------------------------------------------------
+
+``make engine-eco-timing engine-eco-views`` on the engine's revision A
+layout after the slew ECO (``build/bfd_engine/6_final.odb``), with the route
+checked in one session (before the fix above).
+
+The edit first stopped on the new layout::
+
+    Error: eco_revb.tcl, 21 ECO: repeater place4380 feeds scan inputs and logic alike
+
+Placement repair had put a buffer on ``u_sequencer.sample_reg``'s net that
+drives both scan inputs and logic. The edit now leaves such a buffer with its
+scan loads and moves its other loads to the new net, as for any other load.
+The edit then took 29 s (1 flip-flop added, 5 spares used, 17 nets touched,
+13 fill cells taken out) and the route 1,790 s in two rounds: the check of
+round 1 released 10 held nets (``all_zero``, ``load_data[16]``, ...), round 2
+routed 27 nets to 0 router violations, and 45,780 held nets were unchanged.
+Round 2's check saw the first round's layout, so it is not a check of the
+final wiring.
+
+Extracted timing of revision B (``6_timing_*``):
+
+======================= =========================
+figure                  revision B
+======================= =========================
+func, SS: setup, hold   -63.3 ps (TNS -708.8 ps), +20.3 ps
+func, FF: setup, hold   +209.5 ps, +5.6 ps
+shift, SS: hold         +31.2 ps
+shift, FF: hold         +7.8 ps
+======================= =========================
+
+The setup miss is the edit's: ``u_syndrome.all_zero_reg`` through the spares
+``spare_8`` (NOR2x1) and ``spare_5`` (NAND2x1) to ``spare_23`` (AO22x1),
+which now drives the eight logic loads of the sample net itself (9.6 fF,
+153 ps of slew) into ``u_sequencer.row_select[9]_reg``. On the earlier layout
+the buffer had moved with the loads. The AO22 needs a buffer, or a larger
+spare, ahead of those loads. No sign-off run was made on revision B.

@@ -219,16 +219,66 @@ nets far from every changed cell::
     [ERROR DRT-1231] Pin u_syndrome.gen_bank\[1\].u_bank.gen_row\[2\].row\[46\]_reg/SE does not have access point
     [ERROR DRT-1231] Pin gen_lane\[40\].u_lane.gen_step\[0\].value\[1\]_reg/SI does not have access point
 
-The registers stand at (91.7, 29.7) and (124.3, 85.3) um. The stage took the
-first pin's net off, which is the known cure, and started the route again
-from iteration 0. It was stopped there, because a second pass through the
-first iterations and sign-off did not fit the time available. The stage now takes
-off the nets of every pin that the router names. No ``5_slew.odb`` was
-written, and ``6_final``, extraction, timing, the views and sign-off were
-not run on the ECO, so the pending rows keep the seventh run's figures and
-no after figure exists for slew, setup or hold.
+That route was stopped.
 
-Any routed change to this engine costs the router's first sweeps over every
-tile, about 45 minutes each on four threads, however few nets change. The
-same buffers put in at the global route's repair, where these wires are
-already long, would cost no extra route.
+Route of the changed nets alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage is now two: ``5_slew_place`` moves and buffers, takes the wires
+off, and lists the 102 nets, and ``5_slew`` routes them with the revision B
+route's scratch session (``flow/eco_route.tcl``): the legalized database is
+written as DEF, every other routed net is held there as fixed special wires,
+the 102 nets are routed alone, and their wires are spliced back. The stage
+fails if a routed net leaves a pin open or if any other net's wiring
+differs from the legalized database's.
+
+.. code-block:: text
+
+   RESULT 5_slew scratch: 45696 routed nets held as 975712 special boxes
+   RESULT 5_slew scratch: 2120 guides of 102 nets to route
+   [INFO DRT-0199]   Number of violations = 274.     (iterations 0 to 5: 274, 36, 21, 2, 2, 0)
+   RESULT 5_slew_scratch detailed route: 0 violations
+   RESULT 5_slew: 102 of 102 routed nets join all their pins
+   RESULT 5_slew: 45699 held nets compared with the edited database, 0 differ
+
+The placement stage took about 6 minutes (two extractions) and the route 15
+minutes, against more than 85 minutes for two iterations of the incremental
+route. The figures after the ECO are in the engine's eighth whole run below.
+
+Eighth and ninth whole runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/bfd_engine.toml -j 6 --record`` after the slew ECO,
+first with one route round (eighth run) and then with the check of the
+spliced layout (ninth run):
+
+=========================== ======================= ======================= =======================
+check                       seventh run             eighth run              ninth run
+=========================== ======================= ======================= =======================
+electrical (slew at SS)     6 pins, worst 377.7 ps  pass                    pass
+clocks (clock pin slew, TT) 82.4 ps against 60 ps   pass                    pass
+routing                     pass                    20 corner-spacing       15 corner-spacing
+                                                    markers (M2, M3)        markers (M2 to M4)
+drc                         pass                    3 of M3.S.6             pass
+setup at SS, hold at FF     +47.1 ps, +5.3 ps       +49.7 ps, +5.4 ps       +49.5 ps, +5.4 ps
+=========================== ======================= ======================= =======================
+
+Electrical and clocks failed in both runs only on the pending rows of the
+seventh run ("nothing fails under the pending row"), which are removed.
+Every routing marker lies between a net that the ECO routed and a held net
+beside it, for example::
+
+    fail rules/Corner_Spacing/M3: 9 ... channel[20] and u_channel._189_ at 21.015 74.730 um,
+        channel[24] and u_channel._673_ at 23.571 68.333 um, load_data[103] and u_channel._1589_ ...
+
+The scratch router does not hold routed wires to the corner-spacing rule
+against special wires, and the check of the spliced layout in the route
+stage had run twice in one session, where the router's checker kept the
+layout of its first call: the second round's report was identical to the
+first's and released nothing. Run in a session of its own on the second
+round's database, the same check finds these markers (``channel[24]`` and
+``u_channel._673_``, ``net3028`` and ``net4730``, ...). The stage now checks
+each round in a session of its own (``flow/eco_route_check.tcl``). The slew
+stage has not been run again with it, so the engine stays open on these
+markers; ``signoff/pending`` holds the row. Whether the rounds converge,
+since each round's new wires can meet other held wires, is not shown.

@@ -16,15 +16,15 @@ bfd_cluster,synth_cells,23433
 bfd_cluster,throughput_per_64_lanes_mbyte_s,13288
 bfd_cluster,timed_endpoints,34765
 bfd_cluster,wire_length_um,719445
-bfd_engine,cell_area_um2,6545.02
+bfd_engine,cell_area_um2,6547.94
 bfd_engine,core_area_um2,24186.5
 bfd_engine,die_area_um2,25548.8
 bfd_engine,excepted_endpoints,0
 bfd_engine,exceptions,4
-bfd_engine,hold_slack_ns,0.005312
+bfd_engine,hold_slack_ns,0.005429
 bfd_engine,period_ns,1
-bfd_engine,power_mw,54.4628
-bfd_engine,setup_slack_ns,0.047087
+bfd_engine,power_mw,54.4306
+bfd_engine,setup_slack_ns,0.049542
 bfd_engine,synth_cells,41199
 bfd_engine,timed_endpoints,26474
-bfd_engine,wire_length_um,338008
+bfd_engine,wire_length_um,336137

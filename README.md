@@ -12,50 +12,48 @@ status word per codeword. The target is ASAP7.
 
 ![routed cluster](doc/images/bfd_cluster_route.png)
 
-The engine's picture is of the rebuilt engine; the cluster's is of its last
-whole run.
+The engine's picture is of its layout after the slew ECO (ninth whole run);
+the cluster's is of its last whole run.
 
-The block is **not signed off**, and neither revision is. Both levels are
-being built again from synthesis with fixes for each miss of the last whole
-runs; `signoff/pending` still holds those runs' misses with their figures,
-because no new whole run has been made.
+The block is **not signed off**, and neither revision is. `signoff/pending`
+holds every open miss with its figure; the cluster's rows are still those of
+its first whole run, because its rebuilt layout has not been routed to the
+end.
 
-* The engine now has a write-pass register in each syndrome bank (its worst
-  path), synthesis that repeats (four runs, one netlist), a wire keep-out
-  along the macros' edges where the router left its markers, long channel
-  nets split in repair, and abstracts blocked over the whole outline, so
-  the early and routed abstracts are identical. Routed in 5,995 s with no
-  router marker left, it reaches +47.1 ps setup at SS and +5.3 ps hold at
-  FF, extracted. Its seventh whole run fails on one register clock pin's
-  slew at TT (82.4 ps against 60 ps) and stays open on 6 slew pins of the
-  channel register (`runs/engine-closure.rst`). A slew ECO stage after the
-  routing ECO moves that register and buffers those wires; its first
-  incremental route was stopped unfinished, so it has no figures yet.
-* The cluster has a grid kept clear of the engines' pin edges, with a check
-  that stops the grid stage otherwise, padding in the collector's span,
-  gated scan outputs with port buffers, a hold ECO that handles output
-  ports, a wider rule for the longest crossings, a folded clock spine held
-  through the repairs and put back on its rows after the first global route,
-  and a detailed route in pieces that each write their database. Together
-  they reach, at global route after repair, hold +26.5 ps at SS and +7.7 ps
-  at FF and a spine slew of 162 ps, but setup misses by 20.0 ps at SS on
-  input ports into the dispatch, so the cluster's detailed route has not been
-  started (`runs/cluster-closure.rst`).
+* Engine, revision A: a write-pass register in each syndrome bank,
+  synthesis that repeats, a wire keep-out along the macros' edges, long
+  channel nets split in repair, abstracts blocked over the whole outline,
+  and a slew ECO after routing that moves one channel register to its clock
+  leaf and buffers 25 long channel wires. The changed nets are routed alone
+  in a scratch session with every other net held, and spliced back. Its
+  ninth whole run (SIGNOFF FAIL) passes slew, clock slew, DRC, LVS, IR drop
+  and timing (setup +49.5 ps at SS, hold +5.4 ps at FF, extracted), and
+  fails only on 15 corner-spacing markers between the ECO's routed nets and
+  held neighbours. The route stage's check of the spliced layout, which
+  should release those neighbours, had seen only its first round's layout;
+  that is fixed in the flow but the stage has not been run again
+  (`runs/engine-closure.rst`).
+* Cluster, revision A: a grid kept clear of the engines' pin edges, padding
+  in the collector's span, gated scan outputs with port buffers, a hold ECO
+  that handles output ports, a wider rule for the longest crossings, a
+  folded clock spine held through the repairs, and a global route whose hold
+  repair keeps the narrow window of the dispatch's input ports (setup -1.2
+  ps at SS on one path, hold +7.6 ps at FF, `runs/cluster-timing.rst`). Its
+  detailed route runs in pieces: the first (iterations 0 to 2) ended with
+  1,297 router markers against 6,287 in the earlier route, 1,139 of them in
+  the collector's span; the second piece was running at the last commit
+  (`runs/cluster-closure.rst`).
 * Revision B (early stop in every engine, read-refresh status bit at the top)
-  is specified, modelled and patched (`eco/`), its benches pass on both
-  levels, and its ECO stages edit and place both levels' routed revision-A
-  databases within 0.05% of their cells and route the touched nets alone,
-  with every other net's wiring kept. On the earlier revision-A layouts the
-  router reports no violation, but sign-off's routing check finds 14 markers
-  at the engine's change (shorts under the new flip-flop and corner spacing
-  to held wires), and the cluster's revision B misses setup at SS by 2.8 ps
-  on the reset that the change draws across the status FIFO
+  is specified, modelled and patched (`eco/`), and its benches pass on both
+  levels. Its ECO stages edit and place the routed revision-A databases
+  within 0.05% of their cells and route the touched nets alone. On the final
+  revision-A engine, revision B misses setup at SS by 63.3 ps, on a spare
+  AO22 that the edit gives eight loads; on the earlier cluster layout it
+  missed by 2.8 ps. Neither revision B has had a sign-off run
   (`runs/eco-revb.rst`).
 
-The engine's seventh whole run, on the rebuilt engine, is recorded in
-`runs/engine-closure.rst`. The cluster's last whole run is its first (SIGNOFF
-FAIL, `runs/full-pass.rst`, from the flow at commit 8d51f7f), on the engine
-before this rebuild.
+The cluster's last whole run is its first (SIGNOFF FAIL, `runs/full-pass.rst`,
+from the flow at commit 8d51f7f), on the engine before its rebuild.
 
 The RTL is frozen at commit 4d0e08a ("Reset the FIFOs' write sides from the
 collector's staged reset"). Since then one change has gone in, with its
@@ -67,9 +65,9 @@ Unless a row names a later run, the figures come from the last whole runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| engine clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 ns | setup +47.1 ps at SS, hold +5.3 ps at FF, extracted; the routing ECO touched 23 drivers | seventh whole `signoff run`, `runs/engine-closure.rst` |
-| engine sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass; failed: clocks (one register clock pin at 82.4 ps against 60 ps at TT) and routing (only on a pending row that the run found stale and that has since been removed: no router marker is left); open: electrical (6 pins of the channel register, worst 377.7 ps against 320 ps at SS) | seventh whole `signoff run`, `runs/engine-closure.rst` |
-| engine DRC, LVS, IR drop | clean, 1.5% | DRC, LVS and IR pass; 54.46 mW (estimate: typical-only SRAM views) | seventh whole `signoff run` |
+| engine clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 ns | setup +49.5 ps at SS, hold +5.4 ps at FF, extracted | ninth whole `signoff run`, `runs/engine-closure.rst` |
+| engine sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks pass; failed: routing (15 corner-spacing markers between the slew ECO's routed nets and held neighbours) | ninth whole `signoff run`, `runs/engine-closure.rst` |
+| engine DRC, LVS, IR drop | clean, 1.5% | DRC, LVS and IR pass; 54.43 mW (estimate: typical-only SRAM views) | ninth whole `signoff run` |
 | cluster clocks | 1.0 ns core, 1.25 ns fabric | extracted final layout: setup +54.3 ps at SS, hold -2.6 ps at FF (the `in_tready` port alone; -17.6 ps before the hold ECO); flat with the engines, every register clocked in both modes: setup +53.5 ps, hold -2.4 ps at FF in both modes (`in_tready`), +2.0 ps across the engines' ports | `runs/full-pass.rst`, `runs/flat-timing-gates.rst` |
 | cluster sign-off | SIGNOFF PASS | SIGNOFF FAIL, 17 checks pass; structure, crossings, equiv and rtl failed on configuration and pass since it was completed; open: routing (1,365 markers), DRC, LVS shorts, slew, port-register skew, hold at `in_tready` (-2.6 ps at FF), scan-out port buffers, the engine's abstract in the database | first whole `signoff run`, `runs/full-pass.rst` |
 | cluster DRC, LVS, IR drop | clean, 1.5% | DRC: 189 markers in six rules on the 487 of 2,431 windows drawn; LVS: 70 shorts, VDD and VSS joined at engine 0's west pins; IR 1.29% on VDD with each engine at its own run's 54.66 mW (estimate: typical-only SRAM views) | first whole `signoff run` and its configuration run, `runs/full-pass.rst` |
@@ -113,8 +111,14 @@ RTL and benches are made by `make revb` (patches in `eco/` applied to copies
 under `build/revb/`), and its layouts by `make eco-revb`, which runs the ECO
 stages on each level's routed revision-A database; `make eco-checks` runs
 their own checks, and `signoff/bfd_engine_eco.toml` and
-`signoff/bfd_cluster_eco.toml` sign them off. `make signoff` does not yet run
-the revision B stages.
+`signoff/bfd_cluster_eco.toml` sign them off. After revision A, `make
+signoff` runs the revision B stages on the final revision-A layouts, their
+sign-off runs into `build/signoff/bfd_engine_eco/` and
+`build/signoff/bfd_cluster_eco/`, their own checks and flat timing. That
+sequence has not been run from an empty folder, and its time is not known:
+the cluster's detailed route alone took 14,021 s for its first three
+iterations on a shared machine, so the six hours that a `make signoff` from
+an empty folder should take are not met.
 
     make handoff
 
