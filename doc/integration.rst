@@ -240,8 +240,10 @@ Neither level is signed off in either revision.
   missing final database. Its last final layout, of its
   first whole run, failed sign-off on router markers, LVS shorts, slew, port
   skew and hold at ``in_tready``, which the current build addresses.
-* Revision B: the ECOs edit and place both levels within 0.05% of their
-  cells, but routing only the touched nets is not solved, so neither level
-  has a final revision B layout or views yet.
+* Revision B: the ECOs edit, place and route both levels within 0.05% of
+  their cells, with every untouched net's wiring kept. On the final engine
+  of revision A, revision B misses setup at SS by 63.3 ps on a spare gate
+  that drives eight loads. Neither level's revision B has had a sign-off
+  run, and the cluster's has no final layout on the current build.
 * Every power, IR and timing figure that involves the SRAMs rests on their
   typical-only views, with a 10% derate in place of slow and fast views.
