@@ -57,7 +57,8 @@ $(eval $(call stage,bfd_engine,5_slew_place,5_slew.placed.odb,\
     flow/settings/bfd_engine/route.tcl flow/settings/bfd_engine/eco.tcl $(call CORNERS_OPEN,bfd_engine),\
     $(BACKEND_OPENROAD) flow/eco_slew.tcl))
 $(eval $(call stage,bfd_engine,5_slew,5_slew.odb,\
-    $(ENGINE)/5_slew.placed.odb flow/eco_route.tcl flow/eco_scratch_route.tcl flow/eco_route_check.tcl flow/droute.tcl \
+    $(ENGINE)/5_slew.placed.odb flow/eco_route.tcl flow/eco_route_setup.tcl flow/eco_scratch_route.tcl \
+    flow/eco_route_check.tcl flow/droute.tcl \
     flow/settings/bfd_engine/design.tcl flow/settings/bfd_engine/route.tcl flow/settings/bfd_engine/eco.tcl,\
     ECO_ROUTE_INPUT=5_slew.placed ECO_ROUTE_STAGE=5_slew ECO_ROUTE_SETTINGS=flow/settings/bfd_engine/eco.tcl \
     $(BACKEND_OPENROAD) flow/eco_route.tcl))

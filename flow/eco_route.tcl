@@ -1,15 +1,5 @@
-# Revision B detailed route of the touched nets
-set level $::env(LEVEL)
-source flow/settings/$level/design.tcl
-source flow/settings/$level/route.tcl
-set out build/$level
-
-# the database to route and this stage's name: the revision B route unless the flow names others
-set edited [expr {[info exists ::env(ECO_ROUTE_INPUT)] ? $::env(ECO_ROUTE_INPUT) : "7_edit"}]
-set route_stage [expr {[info exists ::env(ECO_ROUTE_STAGE)] ? $::env(ECO_ROUTE_STAGE) : "7_route"}]
-if {[info exists ::env(ECO_ROUTE_SETTINGS)]} {
-    source $::env(ECO_ROUTE_SETTINGS)
-}
+# ECO detailed route of the touched nets
+source flow/eco_route_setup.tcl
 read_db $out/$edited.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
