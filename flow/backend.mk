@@ -10,7 +10,7 @@ CORNERS_OPEN = flow/corners.tcl flow/settings/$(1)/design.tcl constraints/$(1).f
 
 engine-cts: $(ENGINE)/4_cts.odb
 engine-route: $(ENGINE)/5_route.odb
-engine-eco: $(ENGINE)/5_slew.odb
+engine-eco: $(ENGINE)/5_clean.odb
 engine-final: $(ENGINE)/6_final.gds
 engine-timing: $(ENGINE)/6_timing_func_ss.setup.rpt $(ENGINE)/6_timing_func_ff.setup.rpt \
     $(ENGINE)/6_timing_shift_ss.setup.rpt $(ENGINE)/6_timing_shift_ff.setup.rpt
@@ -62,12 +62,17 @@ $(eval $(call stage,bfd_engine,5_slew,5_slew.odb,\
     flow/settings/bfd_engine/design.tcl flow/settings/bfd_engine/route.tcl flow/settings/bfd_engine/eco.tcl,\
     ECO_ROUTE_INPUT=5_slew.placed ECO_ROUTE_STAGE=5_slew ECO_ROUTE_SETTINGS=flow/settings/bfd_engine/eco.tcl \
     $(BACKEND_OPENROAD) flow/eco_route.tcl))
+# The spliced database routed on where markers are, with every net as the router sees it (flow/eco_clean.tcl)
+$(eval $(call stage,bfd_engine,5_clean,5_clean.odb,\
+    $(ENGINE)/5_slew.odb flow/eco_clean.tcl flow/droute.tcl \
+    flow/settings/bfd_engine/design.tcl flow/settings/bfd_engine/route.tcl flow/settings/bfd_engine/eco.tcl,\
+    ECO_CLEAN_INPUT=5_slew ECO_CLEAN_STAGE=5_clean $(BACKEND_OPENROAD) flow/eco_clean.tcl))
 
 # Fill and write the final database, DEF, netlist and GDS. The GDS is written last and stands for all four.
 $(eval $(call stage,bfd_engine,6_final,6_final.gds,\
-    $(ENGINE)/5_slew.odb flow/finish.tcl flow/settings/bfd_engine/design.tcl flow/settings/bfd_engine/route.tcl \
+    $(ENGINE)/5_clean.odb flow/finish.tcl flow/settings/bfd_engine/design.tcl flow/settings/bfd_engine/route.tcl \
     flow/settings/bfd_engine/finish.tcl,\
-    FINISH_DATABASE=5_slew.odb $(BACKEND_OPENROAD) flow/finish.tcl))
+    FINISH_DATABASE=5_clean.odb $(BACKEND_OPENROAD) flow/finish.tcl))
 $(ENGINE)/6_final.odb $(ENGINE)/6_final.def $(ENGINE)/6_final.v: $(ENGINE)/6_final.gds ;
 
 # extracted parasitics

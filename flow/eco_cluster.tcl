@@ -15,7 +15,9 @@ set register_kind [eco_gate NOR2x1_ASAP7_75t_R refresh_kind \
 set register_word [eco_gate AO22x1_ASAP7_75t_R refresh_word \
     [list A1 $valid_first A2 $register_kind B1 $low B2 $low]]
 set hold [eco_gate INVx2_ASAP7_75t_R refresh_hold [list A $register_word]]
-set reset [eco_inverted u_channel7.reset_out_n_reg]
+# The reset register stands at channel 7, about 165 um west of the new gates: a buffer beside it drives that wire,
+# so that the register's own loads do not see it (unbuffered, its clock-to-output rose from 76 to 192 ps).
+set reset [eco_gate BUFx4f_ASAP7_75t_R refresh_reset [list A [eco_inverted u_channel7.reset_out_n_reg]]]
 foreach bit {0 1 2 3 4} flop $flops {
     set next [eco_gate AO22x1_ASAP7_75t_R refresh_next_$bit [list A1 $register_word \
         A2 [eco_inverted u_channel7.load_data_out[$bit]_reg] B1 $hold B2 [eco_net_of $flop QN]]]

@@ -223,5 +223,10 @@ puts "RESULT hold ECO: [llength $added] cells added, [expr {[llength [$block get
 # Keep the placed and globally routed state, so that a stopped detailed route can start again from here.
 write_db $out/5_hold.placed.odb
 set_routing_layers -signal $signal_routing_layers -clock $clock_routing_layers
-route_in_detail 5_hold $route_eco_end_iteration
+if {$route_eco_iterations ne {}} {
+    # route the new nets in the sweep, then repair where markers are (flow/droute.tcl)
+    route_continue 5_hold {*}$route_eco_iterations
+} else {
+    route_in_detail 5_hold $route_eco_end_iteration
+}
 write_db $out/5_hold.odb

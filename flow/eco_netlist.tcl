@@ -136,7 +136,7 @@ proc eco_gate {master name inputs {output ""}} {
 
 # Move every load of a net to another net, leaving scan inputs on the old one, so that the edit changes the function
 # and the chains shift as before. A repeater that feeds scan inputs alone stays too. A buffer that feeds both keeps
-# its scan inputs, and its other loads move to the new net.
+# its scan inputs, and its other loads move to a repeater of its size on the new net.
 proc eco_load_kind {iterm} {
     if {[[$iterm getMTerm] getName] eq "SI"} {
         return scan
@@ -165,8 +165,13 @@ proc eco_move_loads {from to} {
                 if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
                     error "ECO: inverter [$inst getName] feeds scan inputs and logic alike"
                 }
-                puts "ECO [$inst getName]: repeater keeps its scan loads, its other loads move to [$to getName]"
-                incr moved [eco_move_loads [eco_net_of $inst Y] $to]
+                # the new net gets a repeater of the same size for those loads, so that the new driver sees
+                # the load that the old one drove through the repeater
+                set master [[$inst getMaster] getName]
+                set repeated [eco_gate $master [$inst getName]_logic [list A $to]]
+                puts "ECO [$inst getName]: repeater keeps its scan loads, its other loads move to [$repeated getName] ($master on [$to getName])"
+                eco_move_loads [eco_net_of $inst Y] $repeated
+                incr moved
             }
         }
     }

@@ -3,3 +3,8 @@
 # this much to spare above its margin.
 set eco_hold_margin 5
 set eco_hold_setup_reserve 15
+
+# The hold ECO's route: one sweep that routes the changed nets and finds the markers, then the router's iterations 3
+# and 4 where markers are, as the route's second piece does. Run alone, iteration 0 swept the whole die (75 minutes
+# on eight threads) and left the markers that it found as they were.
+set route_eco_iterations {3 4}

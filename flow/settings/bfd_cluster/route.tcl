@@ -20,11 +20,12 @@ set repair_rounds 1
 set route_threads 8
 # Detailed routing on twelve threads did not converge at the cluster: after 18 iterations and four and a half hours
 # 261 violations stood, on M2 to M4 and their cuts. The router now runs in pieces that each write their database
-# (see flow/route.tcl): iterations 0 to 2 (about three hours on eight threads), then ten more, then as many as it
-# needs. A database that still has violations after the last piece is kept, so that sign-off reports them. An ECO's
-# incremental route runs its iteration 0 alone, since every iteration works on the markers of the whole layout: on
-# the layout with 1,510 markers, 40% of the hold ECO's iteration 0 took 25 minutes on eight threads.
-set route_piece_iterations {3 10}
+# (see flow/route.tcl): iterations 0 to 2 (about four hours on eight threads), then two more, then as many as it
+# needs. Each piece after the first starts with a sweep that finds the markers (79 minutes on eight threads), and
+# each repair iteration with more than 100 markers still visits every tile of the die (about an hour), so a piece
+# of two iterations ends within three and a half hours. A database that still has violations after the last piece
+# is kept, so that sign-off reports them. The hold ECO's route settings are in flow/settings/bfd_cluster/eco.tcl.
+set route_piece_iterations {3 2}
 set route_end_iteration {}
 set route_eco_end_iteration 0
 set route_marker_step 1

@@ -24,3 +24,8 @@ set route_eco_end_iteration 6
 set route_eco_release_rounds 2
 set route_threads 4
 set route_marker_step 1
+
+# Round 3 of the slew ECO's scratch route still left 10 held nets in corner-spacing markers with the nets that it
+# routed: the scratch router does not apply that rule against held wires. The spliced database is routed on in a
+# stage of its own (flow/eco_clean.tcl): a sweep for the markers, then the router's iterations 3 to 12 where they are.
+set route_eco_clean_iterations {3 12}
