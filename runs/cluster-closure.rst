@@ -69,5 +69,49 @@ dispatch span, 49 in the channels and 59 over the engines; 264 are
 end-of-line keep-outs on M2, 152 and 118 metal spacing on M3 and M2, and 125
 shorts on M2 and M3. The earlier route had 973 of 1,365 markers in the
 collector's span after the hold ECO's iteration, so the padding there has not
-lowered that region's count at this point. The second piece (iterations 3
-to 12) was running when this record was written; no later figure exists.
+lowered that region's count at this point.
+
+Detailed route, continued pieces
+--------------------------------
+
+The second piece, as first written, called ``detailed_route`` again on the
+first piece's database. The router then starts its schedule at iteration 0,
+and on a layout whose nets all have wires it runs iterations 0 to 2 in its
+incremental mode: each visits every tile of the die, routes only nets
+without wires and checks the rest. The first such iteration of that piece
+had reached 90% after 89 minutes on eight threads, with 1,053 markers found
+so far, when the session ended; two more of the same kind were to follow
+before any repair.
+
+A continued piece now runs the router in single steps (``route_continue``
+in ``flow/droute.tcl``): one incremental sweep that finds the markers, then
+the router's own iterations from where the piece before it ended, with the
+sizes, costs and rip-up modes of its built-in schedule, ending early when
+no marker is left. The second piece was started again this way from
+``5_route.part1.odb`` (the same database as before):
+
+.. code-block:: text
+
+   ROUTE piece 2 from 5_route.part1.odb to 5_route.part2.odb, iterations 3 to 12
+   ROUTE piece 2: 5_route.part1.odb ends with 1297 markers
+   [INFO DRT-0199]   Number of violations = 1225.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     V5     M6     V6
+   CutSpcTbl            0      0      0      0     23      0      6      3      0     29
+   EOL                  0     50      0     21      0     10      0      0      0      0
+   Metal Spacing      121    322      0    127      0     19      0      0      6      0
+   Short                0     52      2     63      0      4      0      0      0      0
+   eolKeepOut           0    264      0     69      0     34      0      0      0      0
+   [INFO DRT-0267] cpu time = 10:17:14, elapsed time = 01:19:10, ...
+   RESULT 5_route.part2 sweep of the routed nets: 1225 violations
+
+The sweep took 79 minutes on eight threads. The first repair iteration
+(iteration 3, rip-up around markers) then went at about 6.5 minutes for
+each tenth of the die: above 100 markers the router's repair iterations
+visit every tile, as its sweep does, and only below 100 does it turn to
+tiles along the marked nets' guides. Ten iterations of that kind would take
+about ten hours, more than the session had left, and a piece writes its
+database only when it ends. The piece was stopped and the pieces were
+made shorter (``route_piece_iterations {3 2}``: iterations 0 to 2, then 3
+and 4, then the rest), so that each continued piece, its sweep included,
+ends within about three and a half hours with a database to go on from.
+

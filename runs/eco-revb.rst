@@ -318,3 +318,27 @@ which now drives the eight logic loads of the sample net itself (9.6 fF,
 153 ps of slew) into ``u_sequencer.row_select[9]_reg``. On the earlier layout
 the buffer had moved with the loads. The AO22 needs a buffer, or a larger
 spare, ahead of those loads. No sign-off run was made on revision B.
+
+A repeater for the moved logic loads
+------------------------------------
+
+The edit now gives the logic loads of such a buffer a repeater of the
+buffer's own size on the new net. Run on the engine's final layout made from
+the slew ECO's route (``flow/eco_revb.tcl`` alone, 23 s):
+
+.. code-block:: text
+
+   ECO place4380_logic: new BUFx2_ASAP7_75t_L
+   ECO place4380: repeater keeps its scan loads, its other loads move to eco_place4380_logic (BUFx2_ASAP7_75t_L on eco_early_stop_sample)
+   ECO early_stop_sample: spare spare_23 (AO22x1_ASAP7_75t_R)
+   ECO placed eco_place4380_logic_gate (BUFx2_ASAP7_75t_L) at (34.452, 105.300) um, 0.05 um from its target, on 3 fill cells
+   RESULT eco revision B: 2 cells added, 5 spares used, 18 nets touched (11 with wires taken off), 16 fill cells taken out, -14 instances in all
+
+The spare AO22 now drives one BUFx2 input in place of eight loads. The
+route and timing of this edit come with revision B's run on the final
+engine below, if that run was made.
+
+The cluster's edit takes the inverted reset for its five new gates through
+a BUFx4f beside ``u_channel7.reset_out_n_reg``, so that the register no
+longer drives the 165 um wire itself. That edit has not been run since: the
+cluster has no final revision-A layout from its rebuilt route.

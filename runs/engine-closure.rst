@@ -282,3 +282,62 @@ each round in a session of its own (``flow/eco_route_check.tcl``). The slew
 stage has not been run again with it, so the engine stays open on these
 markers; ``signoff/pending`` holds the row. Whether the rounds converge,
 since each round's new wires can meet other held wires, is not shown.
+
+Route rounds with the fresh check, and the clean-up route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make engine-backend`` ran the slew ECO's route again with the check of
+each round in a session of its own (3,150 s on four threads). Each round now
+releases held nets, but every round's new wires meet other held wires:
+
+.. code-block:: text
+
+   RESULT 5_slew: round 1 routes 102 nets
+   RESULT 5_slew: round 1 checked over (1.2 -0.4) to (101.3 112.2) um, 19 held nets in markers with routed nets or their cells
+   RESULT 5_slew: round 2 routes 121 nets
+   RESULT 5_slew: round 2 checked over (1.2 -0.4) to (101.3 112.2) um, 14 held nets in markers with routed nets or their cells
+   RESULT 5_slew: round 3 routes 135 nets
+   RESULT 5_slew: round 3 checked over (1.2 -0.4) to (101.3 133.3) um, 10 held nets in markers with routed nets or their cells
+   RESULT 5_slew: 135 of 135 routed nets join all their pins
+   RESULT 5_slew: 45666 held nets compared with the edited database, 0 differ
+
+Sign-off's routing check alone on the final layout made from it
+(``signoff run signoff/bfd_engine.toml --only routing``, 650 s) still
+fails on corner spacing, now 11 markers (M2 1, M3 10), for example
+``channel[24]`` and ``net5773`` at 41.031 88.590 um. The scratch router
+does not apply that rule against held wires, so the rounds cannot end it.
+
+The spliced database is now routed on in a stage of its own, ``5_clean``
+(``flow/eco_clean.tcl``), where every net is an ordinary routed net: one
+incremental sweep for the markers, then the router's repair iterations 3 to
+12 (``route_continue``), which may take up a marker's neighbours again. Its
+first run, on four threads:
+
+.. code-block:: text
+
+   RESULT 5_clean sweep of the routed nets: 542 violations     (33 minutes)
+   Viol/Layer          M1     M2     M3     M4     M5
+   Metal Spacing      128    340     22     41     11
+   RESULT 5_clean iteration 3 (schedule row 7  0  8 1S 1M  2S 0.950 0): 66 violations     (31 minutes)
+   [INFO DRT-0195] Start 2nd guides tiles iteration.
+   [ERROR DRT-1231] Pin u_syndrome.gen_bank\[3\].u_bank.nonzero\[3\]_reg/SI does not have access point
+
+The sweep's 542 markers are the router's, not sign-off's: most lie between
+clock nets with the double-spacing rule of the tree (``row_clk`` and
+``clknet_*`` nets in syndrome banks 2 and 3) and their neighbours, the rails
+among them. Sign-off holds nets with a non-default rule to the LEF's
+spacing ("nets with a non-default rule were held to the LEF's spacing, not
+to that rule's"), and its routing check found only the 11 corner-spacing
+markers. The router holds such nets to their rule. The detailed route
+itself had ended with no router marker; which later stage left these
+spacings (the ECO stage's own route or the scratch rounds) has not been
+traced.
+
+The router stopped on DRT-1231 when its first iteration below 100 markers
+took up the scan input net of ``nonzero[3]_reg`` again. A pin that
+standalone ``pin_access`` gives an access point (all 161,521 standard-cell
+pins on signal nets have one) thus had none in that worker. The stage now
+takes the wires off such a net before the route, so that the sweep routes
+it from its pins, and runs the route again in a session of its own when the
+router stops at another pin (at most three attempts); the settings name the
+net found here, and the route runs on six threads.

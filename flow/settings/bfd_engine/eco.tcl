@@ -29,3 +29,9 @@ set route_marker_step 1
 # routed: the scratch router does not apply that rule against held wires. The spliced database is routed on in a
 # stage of its own (flow/eco_clean.tcl): a sweep for the markers, then the router's iterations 3 to 12 where they are.
 set route_eco_clean_iterations {3 12}
+# The first run of that stage stopped in its first iteration below 100 markers with DRT-1231 at the scan input of
+# u_syndrome.gen_bank[3].u_bank.nonzero[3]_reg, whose net it had taken up again; that net's wires come off first.
+set route_eco_clean_nets [list {u_syndrome.gen_bank\[3\].u_bank._727_}]
+set route_eco_clean_attempts 3
+# That stage runs on twelve threads of its own (its sweep took 33 minutes on four); its result repeats at that count.
+set route_eco_clean_threads 12
