@@ -226,14 +226,16 @@ same firmware runs on both. The interface document gives the exact rules.
 What is open
 ------------
 
-Neither level is signed off in either revision.
+The engine's revision A is signed off; the cluster and both levels'
+revision B are not.
 
-* ``bfd_engine``, revision A: its ninth whole sign-off run fails only on 15
-  corner-spacing markers that the slew ECO's route left beside held wires.
-  Slew, clock slew, timing, DRC, LVS and IR drop pass. The views named above
-  (power, latencies) are of the seventh run's layout; the ninth run's layout
-  differs by 25 buffers and one moved register in the channel between the
-  channel buffers.
+* ``bfd_engine``, revision A: SIGNOFF PASS in its eleventh whole sign-off
+  run (setup +50.4 ps at SS, hold +5.2 ps at FF, extracted). The views
+  named above (power, latencies) are of the seventh run's layout; the
+  signed-off layout differs by the slew ECO's 25 buffers and one moved
+  register in the channel between the channel buffers, and by the wires
+  that its clean-up route took up again. ``make handoff-engine-a`` writes
+  the views of the signed-off layout.
 * ``bfd_cluster``, revision A: the current build is in its detailed route
   (1,297 router markers after its first three iterations). Its final
   layout and views are not made, so its hand-off targets stop on the
@@ -241,9 +243,9 @@ Neither level is signed off in either revision.
   first whole run, failed sign-off on router markers, LVS shorts, slew, port
   skew and hold at ``in_tready``, which the current build addresses.
 * Revision B: the ECOs edit, place and route both levels within 0.05% of
-  their cells, with every untouched net's wiring kept. On the final engine
-  of revision A, revision B misses setup at SS by 63.3 ps on a spare gate
-  that drives eight loads. Neither level's revision B has had a sign-off
-  run, and the cluster's has no final layout on the current build.
+  their cells, with every untouched net's wiring kept. On the signed-off
+  engine, revision B meets timing when extracted (setup +11.8 ps at SS,
+  hold +5.1 ps at FF). The cluster's revision B has no final layout on the
+  current build.
 * Every power, IR and timing figure that involves the SRAMs rests on their
   typical-only views, with a 10% derate in place of slow and fast views.

@@ -93,4 +93,9 @@ engine-closure             slew ECO, scratch route, sign-off 8th 49.7     0     
 engine-closure             same, checked rounds, sign-off 9th    49.5     0        5.4       0        0     6,548
 cluster-closure            detailed route, iterations 0 to 2     n/a      n/a      n/a       n/a      1,297 n/a
 eco-revb                   engine B on the final engine, timing  -63.3    -708.8   5.6       n/a      0     n/a
+engine-closure             slew ECO, three checked route rounds  50.0     0        5.7       0        n/a   n/a
+engine-closure             clean-up route, 6 macro-pin markers   50.4     0        5.2       0        6     6,548
+engine-closure             engine whole sign-off (11th), PASS    50.4     0        5.2       0        6     6,548
+cluster-closure            continued route, sweep for markers    n/a      n/a      n/a       n/a      1,225 n/a
+eco-revb                   engine B, repeater edit, timing       11.8     0        5.1       n/a      n/a   n/a
 ========================== ===================================== ======== ======== ========= ======== ===== ==========

@@ -334,9 +334,44 @@ the slew ECO's route (``flow/eco_revb.tcl`` alone, 23 s):
    ECO placed eco_place4380_logic_gate (BUFx2_ASAP7_75t_L) at (34.452, 105.300) um, 0.05 um from its target, on 3 fill cells
    RESULT eco revision B: 2 cells added, 5 spares used, 18 nets touched (11 with wires taken off), 16 fill cells taken out, -14 instances in all
 
-The spare AO22 now drives one BUFx2 input in place of eight loads. The
-route and timing of this edit come with revision B's run on the final
-engine below, if that run was made.
+The spare AO22 now drives one BUFx2 input in place of eight loads.
+
+Revision B on the signed-off engine
+-----------------------------------
+
+``make engine-eco-timing`` on the engine's final layout of its eleventh
+whole run (revision A, SIGNOFF PASS): the edit as above (29 s), and the
+touched nets' route in three rounds (2,532 s on four threads), whose
+checks each ran in a session of their own:
+
+.. code-block:: text
+
+   RESULT 7_route: round 1 routes 18 nets
+   RESULT 7_route: round 1 checked over (23.5 98.8) to (95.8 158.7) um, 8 held nets in markers with routed nets or their cells
+   RESULT 7_route: round 2 routes 26 nets
+   RESULT 7_route: round 2 checked over (13.2 68.0) to (95.8 158.7) um, 4 held nets in markers with routed nets or their cells
+   RESULT 7_route: round 3 routes 30 nets
+   RESULT 7_route: round 3 checked over (13.2 67.8) to (95.8 158.7) um, 0 held nets in markers with routed nets or their cells
+   RESULT 7_route: 30 of 30 routed nets join all their pins
+   RESULT 7_route: 45778 held nets compared with the edited database, 0 differ
+
+Here the rounds ended with no held net in a marker. Extracted timing
+(``6_timing_*``):
+
+======================= ========================== ==========================
+figure                  revision B, ninth run's    revision B, eleventh
+                        engine                     run's engine, repeater
+======================= ========================== ==========================
+func, SS: setup, hold   -63.3 ps (TNS -708.8 ps),  +11.8 ps, +22.1 ps
+                        +20.3 ps
+func, FF: setup, hold   +209.5 ps, +5.6 ps         +210.1 ps, +5.1 ps
+shift, SS: hold         +31.2 ps                   +31.2 ps
+======================= ========================== ==========================
+
+The worst setup path at SS is still the edit's, from
+``u_syndrome.all_zero_reg`` through the spares to
+``u_sequencer.row_select[9]_reg``; revision A's worst on the same layout is
++50.4 ps.
 
 The cluster's edit takes the inverted reset for its five new gates through
 a BUFx4f beside ``u_channel7.reset_out_n_reg``, so that the register no

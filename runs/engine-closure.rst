@@ -341,3 +341,66 @@ takes the wires off such a net before the route, so that the sweep routes
 it from its pins, and runs the route again in a session of its own when the
 router stops at another pin (at most three attempts); the settings name the
 net found here, and the route runs on six threads.
+
+Its second run, with the wires of that net taken off first and on twelve
+threads (3,003 s in all: the sweep 15 minutes, iteration 3 about 14, then
+iterations below 100 markers on one busy thread):
+
+.. code-block:: text
+
+   ECO clean: wires of u_syndrome.gen_bank\[3\].u_bank._727_ taken off
+   RESULT 5_clean sweep of the routed nets: 542 violations
+   RESULT 5_clean iteration 3 (schedule row 7  0  8 1S 1M  2S 0.950 0): 64 violations
+   RESULT 5_clean iteration 4 (schedule row 7 -1  8 1S 1M  2S 0.950 0): 10 violations
+   RESULT 5_clean iteration 5 (schedule row 7 -2  8 1S 1M  2S 0.950 0): 8 violations
+   RESULT 5_clean iteration 7 (schedule row 7 -4  8 1S 1M  2S 0.950 0): 6 violations
+   RESULT 5_clean iteration 12 (schedule row 7 -2  8 2S 1M  3S 0.950 0): 6 violations
+   RESULT 5_clean detailed route: 6 violations
+
+The six markers left are the router's M4 spacing between each SRAM's
+obstruction and the wire on its first pin (``read_data[0]`` of both channel
+buffers, ``decision_data[0]``, ``[64]`` and ``[128]``,
+``u_sequencer.table_data[0]``), as at the end of the engine's own detailed
+route, where sign-off's routing check passed them. An earlier run of the
+same stage had reached the same six markers (the same counts at every
+iteration, on six threads), but a script error after its route, a
+``return`` outside a procedure in the stage's driver, made make delete
+its database; the driver was mended and the stage run again.
+
+Extracted timing of the final layout made from it (``6_timing_*``): setup
++50.4 ps and hold +21.9 ps at SS, hold +5.2 ps at FF in the functional
+mode; hold +31.2 ps (SS) and +7.6 ps (FF) in the shift mode.
+
+
+Tenth and eleventh whole runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/bfd_engine.toml -j 6 --record`` on the final layout
+made from ``5_clean``: routing now passed every rule, and the run failed only
+on its pending row ("nothing fails under the pending row
+bfd_engine:routing:rules/*: remove the row"). The row was removed and the
+run stopped before its DRC; the eleventh run (``-j 12``, the same layout)
+then gave:
+
+.. code-block:: text
+
+   PASS  routing
+   figures: synth_cells=41199 die_area_um2=25549 core_area_um2=24186 cell_area_um2=6547.9 wire_length_um=3.3624e+05
+            power_mw=54.433 period_ns=1 setup_slack_ns=0.050378 hold_slack_ns=0.005219 timed_endpoints=26474
+            exceptions=4 excepted_endpoints=0
+   SIGNOFF PASS bfd_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=========================== ======================= =======================
+check                       ninth run               eleventh run
+=========================== ======================= =======================
+routing                     15 corner-spacing       pass
+                            markers (M2 to M4)
+setup at SS, hold at FF     +49.5 ps, +5.4 ps       +50.4 ps, +5.2 ps
+power (estimate: typical-   54.43 mW                54.43 mW
+only SRAM views)
+verdict                     SIGNOFF FAIL            SIGNOFF PASS
+=========================== ======================= =======================
+
+The engine's revision A is signed off on this layout. Its build from an
+empty folder has not been repeated with the new stage; the stages after
+``5_slew`` were run in order by make on this build.

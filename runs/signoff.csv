@@ -21,10 +21,10 @@ bfd_engine,core_area_um2,24186.5
 bfd_engine,die_area_um2,25548.8
 bfd_engine,excepted_endpoints,0
 bfd_engine,exceptions,4
-bfd_engine,hold_slack_ns,0.005429
+bfd_engine,hold_slack_ns,0.005219
 bfd_engine,period_ns,1
-bfd_engine,power_mw,54.4306
-bfd_engine,setup_slack_ns,0.049542
+bfd_engine,power_mw,54.4331
+bfd_engine,setup_slack_ns,0.050378
 bfd_engine,synth_cells,41199
 bfd_engine,timed_endpoints,26474
-bfd_engine,wire_length_um,336137
+bfd_engine,wire_length_um,336242

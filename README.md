@@ -12,27 +12,26 @@ status word per codeword. The target is ASAP7.
 
 ![routed cluster](doc/images/bfd_cluster_route.png)
 
-The engine's picture is of its layout after the slew ECO (ninth whole run);
-the cluster's is of its last whole run.
+The engine's picture is of its signed-off layout (eleventh whole run); the
+cluster's is of its last whole run.
 
-The block is **not signed off**, and neither revision is. `signoff/pending`
-holds every open miss with its figure; the cluster's rows are still those of
-its first whole run, because its rebuilt layout has not been routed to the
-end.
+The engine's revision A is **signed off** (SIGNOFF PASS in its eleventh
+whole run). The cluster is **not signed off**, and neither revision B is.
+`signoff/pending` holds every open miss with its figure; the cluster's rows
+are still those of its first whole run, because its rebuilt layout has not
+been routed to the end.
 
 * Engine, revision A: a write-pass register in each syndrome bank,
   synthesis that repeats, a wire keep-out along the macros' edges, long
   channel nets split in repair, abstracts blocked over the whole outline,
   and a slew ECO after routing that moves one channel register to its clock
   leaf and buffers 25 long channel wires. The changed nets are routed alone
-  in a scratch session with every other net held, and spliced back. Its
-  ninth whole run (SIGNOFF FAIL) passes slew, clock slew, DRC, LVS, IR drop
-  and timing (setup +49.5 ps at SS, hold +5.4 ps at FF, extracted), and
-  fails only on 15 corner-spacing markers between the ECO's routed nets and
-  held neighbours. The route stage's check of the spliced layout, which
-  should release those neighbours, had seen only its first round's layout;
-  that is fixed in the flow but the stage has not been run again
-  (`runs/engine-closure.rst`).
+  in a scratch session with every other net held, and spliced back; a
+  clean-up route then continues the router's repair on the spliced layout,
+  which clears the corner-spacing markers that the scratch router cannot
+  see against held wires. Its eleventh whole run is SIGNOFF PASS: setup
+  +50.4 ps at SS, hold +5.2 ps at FF, extracted, 54.43 mW (estimate:
+  typical-only SRAM views) (`runs/engine-closure.rst`).
 * Cluster, revision A: a grid kept clear of the engines' pin edges, padding
   in the collector's span, gated scan outputs with port buffers, a hold ECO
   that handles output ports, a wider rule for the longest crossings, a
@@ -41,16 +40,21 @@ end.
   ps at SS on one path, hold +7.6 ps at FF, `runs/cluster-timing.rst`). Its
   detailed route runs in pieces: the first (iterations 0 to 2) ended with
   1,297 router markers against 6,287 in the earlier route, 1,139 of them in
-  the collector's span; the second piece was running at the last commit
-  (`runs/cluster-closure.rst`).
+  the collector's span. Later pieces continue the router's schedule in
+  single steps after one sweep that finds the markers (1,225 in 79 minutes
+  on eight threads); above 100 markers each repair iteration still visits
+  the whole die, about an hour, so the second piece (iterations 3 and 4)
+  was still running at the last commit (`runs/cluster-closure.rst`).
 * Revision B (early stop in every engine, read-refresh status bit at the top)
   is specified, modelled and patched (`eco/`), and its benches pass on both
   levels. Its ECO stages edit and place the routed revision-A databases
-  within 0.05% of their cells and route the touched nets alone. On the final
-  revision-A engine, revision B misses setup at SS by 63.3 ps, on a spare
-  AO22 that the edit gives eight loads; on the earlier cluster layout it
-  missed by 2.8 ps. Neither revision B has had a sign-off run
-  (`runs/eco-revb.rst`).
+  within 0.05% of their cells and route the touched nets alone. On the
+  signed-off engine, revision B meets timing when extracted (setup +11.8 ps
+  at SS, hold +5.1 ps at FF), with a repeater of the old buffer's size for
+  the loads that the edit gives a spare AO22 (-63.3 ps without it, on the
+  ninth run's engine). On the earlier cluster layout it
+  missed by 2.8 ps on a long reset wire, which the edit now buffers (not run
+  since). Neither revision B has had a sign-off run (`runs/eco-revb.rst`).
 
 The cluster's last whole run is its first (SIGNOFF FAIL, `runs/full-pass.rst`,
 from the flow at commit 8d51f7f), on the engine before its rebuild.
@@ -65,9 +69,9 @@ Unless a row names a later run, the figures come from the last whole runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| engine clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 ns | setup +49.5 ps at SS, hold +5.4 ps at FF, extracted | ninth whole `signoff run`, `runs/engine-closure.rst` |
-| engine sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks pass; failed: routing (15 corner-spacing markers between the slew ECO's routed nets and held neighbours) | ninth whole `signoff run`, `runs/engine-closure.rst` |
-| engine DRC, LVS, IR drop | clean, 1.5% | DRC, LVS and IR pass; 54.43 mW (estimate: typical-only SRAM views) | ninth whole `signoff run` |
+| engine clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 ns | setup +50.4 ps at SS, hold +5.2 ps at FF, extracted | eleventh whole `signoff run`, `runs/engine-closure.rst` |
+| engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, 6 not applicable | eleventh whole `signoff run`, `runs/engine-closure.rst` |
+| engine DRC, LVS, IR drop | clean, 1.5% | DRC, LVS and IR pass; 54.43 mW (estimate: typical-only SRAM views) | eleventh whole `signoff run` |
 | cluster clocks | 1.0 ns core, 1.25 ns fabric | extracted final layout: setup +54.3 ps at SS, hold -2.6 ps at FF (the `in_tready` port alone; -17.6 ps before the hold ECO); flat with the engines, every register clocked in both modes: setup +53.5 ps, hold -2.4 ps at FF in both modes (`in_tready`), +2.0 ps across the engines' ports | `runs/full-pass.rst`, `runs/flat-timing-gates.rst` |
 | cluster sign-off | SIGNOFF PASS | SIGNOFF FAIL, 17 checks pass; structure, crossings, equiv and rtl failed on configuration and pass since it was completed; open: routing (1,365 markers), DRC, LVS shorts, slew, port-register skew, hold at `in_tready` (-2.6 ps at FF), scan-out port buffers, the engine's abstract in the database | first whole `signoff run`, `runs/full-pass.rst` |
 | cluster DRC, LVS, IR drop | clean, 1.5% | DRC: 189 markers in six rules on the 487 of 2,431 windows drawn; LVS: 70 shorts, VDD and VSS joined at engine 0's west pins; IR 1.29% on VDD with each engine at its own run's 54.66 mW (estimate: typical-only SRAM views) | first whole `signoff run` and its configuration run, `runs/full-pass.rst` |
