@@ -377,3 +377,26 @@ The cluster's edit takes the inverted reset for its five new gates through
 a BUFx4f beside ``u_channel7.reset_out_n_reg``, so that the register no
 longer drives the 165 um wire itself. That edit has not been run since: the
 cluster has no final revision-A layout from its rebuilt route.
+
+Sign-off of the engine's revision B
+-----------------------------------
+
+``signoff run signoff/bfd_engine_eco.toml -j 12 --record`` on that layout
+(its [frozen] start is the signed-off revision-A database):
+
+.. code-block:: text
+
+   figures: die_area_um2=25549 core_area_um2=24186 cell_area_um2=6548.4 wire_length_um=3.3644e+05 power_mw=54.203
+            period_ns=1 setup_slack_ns=0.01178 hold_slack_ns=0.005109 timed_endpoints=26478 exceptions=4
+            excepted_endpoints=0 eco_cells_changed_pct=0.0043906
+   SIGNOFF FAIL bfd_engine_eco (not signed off): 26 passed; failed: gatesim, size, equiv; not applicable: antenna,
+            rebuilt, levels, faults, record
+
+Routing, DRC, LVS, IR drop, timing, frozen and the goals passed; the ECO
+changed 0.0044% of the engine's cells. The three failures were the build's:
+"files.synth: there is no file build/bfd_engine_eco/1_synth.v", revision
+B's synthesis netlist, which ``make signoff-eco-engine`` did not ask for.
+The target now builds it first (``flow/signoff.mk``, and likewise for the
+cluster). Built (121 s) and run alone
+(``--only size,equiv,gatesim``), the three passed: size 2 of 2, equiv 6 of
+6 (with scan_en = 0), gatesim 22 of 22, 41,137 cells in synthesis.
