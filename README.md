@@ -16,7 +16,8 @@ The engine's picture is of its signed-off layout (eleventh whole run); the
 cluster's is of its last whole run.
 
 The engine's revision A is **signed off** (SIGNOFF PASS in its eleventh
-whole run). The cluster is **not signed off**, and neither revision B is.
+whole run). The cluster is **not signed off**, and neither level's revision
+B is.
 `signoff/pending` holds every open miss with its figure; the cluster's rows
 are still those of its first whole run, because its rebuilt layout has not
 been routed to the end.
@@ -54,7 +55,10 @@ been routed to the end.
   the loads that the edit gives a spare AO22 (-63.3 ps without it, on the
   ninth run's engine). On the earlier cluster layout it
   missed by 2.8 ps on a long reset wire, which the edit now buffers (not run
-  since). Neither revision B has had a sign-off run (`runs/eco-revb.rst`).
+  since). The engine's revision B sign-off run passed 26 checks and failed
+  the three that read revision B's synthesis netlist, which the flow had not
+  built; built, those three pass on their own run (`runs/eco-revb.rst`).
+  The cluster's revision B has no final layout to sign off.
 
 The cluster's last whole run is its first (SIGNOFF FAIL, `runs/full-pass.rst`,
 from the flow at commit 8d51f7f), on the engine before its rebuild.
