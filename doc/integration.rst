@@ -226,8 +226,7 @@ same firmware runs on both. The interface document gives the exact rules.
 What is open
 ------------
 
-The engine's revision A is signed off; the cluster and both levels'
-revision B are not.
+The engine is signed off in both revisions; the cluster is not, in either.
 
 * ``bfd_engine``, revision A: SIGNOFF PASS in its eleventh whole sign-off
   run (setup +50.4 ps at SS, hold +5.2 ps at FF, extracted). The views
@@ -244,8 +243,7 @@ revision B are not.
   skew and hold at ``in_tready``, which the current build addresses.
 * Revision B: the ECOs edit, place and route both levels within 0.05% of
   their cells, with every untouched net's wiring kept. On the signed-off
-  engine, revision B meets timing when extracted (setup +11.8 ps at SS,
-  hold +5.1 ps at FF). The cluster's revision B has no final layout on the
-  current build.
+  engine, revision B is signed off (setup +11.8 ps at SS, hold +5.1 ps at
+  FF). The cluster's revision B has no final layout on the current build.
 * Every power, IR and timing figure that involves the SRAMs rests on their
   typical-only views, with a 10% derate in place of slow and fast views.

@@ -98,4 +98,5 @@ engine-closure             clean-up route, 6 macro-pin markers   50.4     0     
 engine-closure             engine whole sign-off (11th), PASS    50.4     0        5.2       0        6     6,548
 cluster-closure            continued route, sweep for markers    n/a      n/a      n/a       n/a      1,225 n/a
 eco-revb                   engine B, repeater edit, timing       11.8     0        5.1       n/a      n/a   n/a
+eco-revb                   engine B whole sign-off (2nd), PASS   11.8     0        5.1       0        n/a   6,548
 ========================== ===================================== ======== ======== ========= ======== ===== ==========

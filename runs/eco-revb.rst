@@ -400,3 +400,17 @@ The target now builds it first (``flow/signoff.mk``, and likewise for the
 cluster). Built (121 s) and run alone
 (``--only size,equiv,gatesim``), the three passed: size 2 of 2, equiv 6 of
 6 (with scan_en = 0), gatesim 22 of 22, 41,137 cells in synthesis.
+
+The whole run again, with the netlist built (``-j 14 --record``, the same
+layout):
+
+.. code-block:: text
+
+   figures: synth_cells=41137 die_area_um2=25549 core_area_um2=24186 cell_area_um2=6548.4 wire_length_um=3.3644e+05
+            power_mw=54.203 period_ns=1 setup_slack_ns=0.01178 hold_slack_ns=0.005109 timed_endpoints=26478
+            exceptions=4 excepted_endpoints=0 eco_cells_changed_pct=0.0043906
+   SIGNOFF PASS bfd_engine_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The engine's revision B is signed off on this layout. The project's own
+revision B checks (``make engine-eco-checks``: grid, clock tree, new
+flip-flops on leaves and in chains, scan shift) were not run again on it.

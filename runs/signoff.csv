@@ -28,3 +28,16 @@ bfd_engine,setup_slack_ns,0.050378
 bfd_engine,synth_cells,41199
 bfd_engine,timed_endpoints,26474
 bfd_engine,wire_length_um,336242
+bfd_engine_eco,cell_area_um2,6548.37
+bfd_engine_eco,core_area_um2,24186.5
+bfd_engine_eco,die_area_um2,25548.8
+bfd_engine_eco,eco_cells_changed_pct,0.00439059
+bfd_engine_eco,excepted_endpoints,0
+bfd_engine_eco,exceptions,4
+bfd_engine_eco,hold_slack_ns,0.005109
+bfd_engine_eco,period_ns,1
+bfd_engine_eco,power_mw,54.2025
+bfd_engine_eco,setup_slack_ns,0.01178
+bfd_engine_eco,synth_cells,41137
+bfd_engine_eco,timed_endpoints,26478
+bfd_engine_eco,wire_length_um,336443

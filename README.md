@@ -15,9 +15,9 @@ status word per codeword. The target is ASAP7.
 The engine's picture is of its signed-off layout (eleventh whole run); the
 cluster's is of its last whole run.
 
-The engine's revision A is **signed off** (SIGNOFF PASS in its eleventh
-whole run). The cluster is **not signed off**, and neither level's revision
-B is.
+The engine is **signed off** in both revisions (SIGNOFF PASS: revision A in
+its eleventh whole run, revision B in its second). The cluster is **not
+signed off** in either revision.
 `signoff/pending` holds every open miss with its figure; the cluster's rows
 are still those of its first whole run, because its rebuilt layout has not
 been routed to the end.
@@ -55,10 +55,11 @@ been routed to the end.
   the loads that the edit gives a spare AO22 (-63.3 ps without it, on the
   ninth run's engine). On the earlier cluster layout it
   missed by 2.8 ps on a long reset wire, which the edit now buffers (not run
-  since). The engine's revision B sign-off run passed 26 checks and failed
-  the three that read revision B's synthesis netlist, which the flow had not
-  built; built, those three pass on their own run (`runs/eco-revb.rst`).
-  The cluster's revision B has no final layout to sign off.
+  since). The engine's revision B is signed off (SIGNOFF PASS, 29 checks,
+  0.0044% of its cells changed); its first run had failed only the three
+  checks that read revision B's synthesis netlist, which the flow had not
+  built (`runs/eco-revb.rst`). The cluster's revision B has no final layout
+  to sign off.
 
 The cluster's last whole run is its first (SIGNOFF FAIL, `runs/full-pass.rst`,
 from the flow at commit 8d51f7f), on the engine before its rebuild.
@@ -75,6 +76,7 @@ Unless a row names a later run, the figures come from the last whole runs.
 |---|---|---|---|
 | engine clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 ns | setup +50.4 ps at SS, hold +5.2 ps at FF, extracted | eleventh whole `signoff run`, `runs/engine-closure.rst` |
 | engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, 6 not applicable | eleventh whole `signoff run`, `runs/engine-closure.rst` |
+| engine revision B sign-off | SIGNOFF PASS, ECO within 1% of cells | SIGNOFF PASS, 29 checks pass; setup +11.8 ps at SS, hold +5.1 ps at FF; 0.0044% of cells changed | second `signoff run signoff/bfd_engine_eco.toml`, `runs/eco-revb.rst` |
 | engine DRC, LVS, IR drop | clean, 1.5% | DRC, LVS and IR pass; 54.43 mW (estimate: typical-only SRAM views) | eleventh whole `signoff run` |
 | cluster clocks | 1.0 ns core, 1.25 ns fabric | extracted final layout: setup +54.3 ps at SS, hold -2.6 ps at FF (the `in_tready` port alone; -17.6 ps before the hold ECO); flat with the engines, every register clocked in both modes: setup +53.5 ps, hold -2.4 ps at FF in both modes (`in_tready`), +2.0 ps across the engines' ports | `runs/full-pass.rst`, `runs/flat-timing-gates.rst` |
 | cluster sign-off | SIGNOFF PASS | SIGNOFF FAIL, 17 checks pass; structure, crossings, equiv and rtl failed on configuration and pass since it was completed; open: routing (1,365 markers), DRC, LVS shorts, slew, port-register skew, hold at `in_tready` (-2.6 ps at FF), scan-out port buffers, the engine's abstract in the database | first whole `signoff run`, `runs/full-pass.rst` |
