@@ -24,7 +24,10 @@ set_timing_derate -late 1.05 -net_delay
 # port drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 3.0 [all_outputs]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {core_clk fabric_clk}]
+# The timing views are written without a driver on the clock pins, because the model would add its delay to every arc.
+if {![info exists ::views_without_clock_driver]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {core_clk fabric_clk}]
+}
 
 # reset pins
 # Both reset pins are asserted asynchronously and released through a synchronizer in each domain, so they carry
