@@ -412,5 +412,13 @@ layout):
    SIGNOFF PASS bfd_engine_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 The engine's revision B is signed off on this layout. The project's own
-revision B checks (``make engine-eco-checks``: grid, clock tree, new
-flip-flops on leaves and in chains, scan shift) were not run again on it.
+revision B checks then ran on it (``make engine-eco-checks``, against the
+signed-off revision-A database), and all passed:
+
+.. code-block:: text
+
+   grid: 56001 wires and vias before, 56001 after                      PASS grid
+   clock tree: 1677 cells and 6126 sinks before, 1677 cells and 6127 sinks after
+                                                                       PASS clock_tree, clock_sinks
+   new flip-flops: u_sequencer.early_stop_off_reg                      PASS new_flop_leaves, new_flop_chains
+   scan shift bfd_engine revision B PASS: 8 chains shift, lengths 764, 765, 764, 765, 765, 764, 766, 765 (98 s)
