@@ -115,3 +115,28 @@ made shorter (``route_piece_iterations {3 2}``: iterations 0 to 2, then 3
 and 4, then the rest), so that each continued piece, its sweep included,
 ends within about three and a half hours with a database to go on from.
 
+
+The second piece, in this form, ran to its end (``5_route2.log``, 18,408 s
+on eight threads, at nice 19 beside the engine's runs for part of it):
+
+.. code-block:: text
+
+   RESULT 5_route.part2 sweep of the routed nets: 1225 violations
+   [INFO DRT-0267] cpu time = 13:13:36, elapsed time = 03:12:03, memory = 11370.00 (MB), peak = 13282.27 (MB)
+   RESULT 5_route.part2 iteration 3 (schedule row 7  0  8 1S 1M  2S 0.950 0): 95 violations
+   [INFO DRT-0267] cpu time = 00:29:16, elapsed time = 00:22:27, memory = 11370.31 (MB), peak = 14040.25 (MB)
+   RESULT 5_route.part2 iteration 4 (schedule row 7 -1  8 1S 1M  2S 0.950 0): 52 violations
+
+Iteration 3 visited the whole die (3 h 12 min); iteration 4, below the
+router's threshold of 100, visited only the marked tiles (22 min). Of the
+52 markers left:
+
+* 26 are cut spacing between two V6 cuts of one net, ``net4457`` (a
+  channel 2 net from the repeater ``wire4467``), which runs 160 um along the
+  die's top edge at y = 162.4 um over engine 1 and steps between two
+  neighbouring M6 tracks at each M7 track that it meets, with the vias of
+  each step 64 nm apart;
+* 6 lie on the crossing-rule net ``net5442`` at y = 44.7 um (M6 spacing and
+  V6 cut spacing at three M7 tracks, x = 715 to 747 um);
+* 20 lie in the collector's span (x = 1,399 to 1,416 um), spacing, shorts
+  and rechecks on M2 to M4, 14 of them at one spot (1,407, 60.8 um).
