@@ -8,7 +8,8 @@ set out build/$level
 # Where the level routes in pieces, piece K (ROUTE_PIECE=K) continues from the database of piece K-1, or from the
 # global route, runs its number of the router's iterations and writes 5_route.partK.odb with whatever violations are
 # left. The last piece (no ROUTE_PIECE) continues from the last part until no violation is left and writes
-# 5_route.odb; where the last part has none, it is written as it is. The first piece is one detailed_route call;
+# 5_route.odb; where the last part has none, or the level's route ends with that part (route_end_iteration), it
+# is written as it is. The first piece is one detailed_route call;
 # each later piece continues the router's schedule where the piece before it ended (route_continue in
 # flow/droute.tcl), after one sweep that finds the markers of the routed layout.
 set pieces [llength $route_piece_iterations]
@@ -53,8 +54,15 @@ if {$first == 0} {
     set markers [regexp -all -line {^\s*violation type:} [read $fh]]
     close $fh
     puts "ROUTE piece $piece: $start ends with $markers markers"
-    if {$markers} {
+    if {$markers && $last >= $first} {
         route_continue $stage $first $last $keep -save_guide_updates
+    } elseif {$markers} {
+        # the level's route ends with the pieces before the last (route_end_iteration)
+        if {!$route_keep_violations} {
+            error "$stage: $start ends with $markers markers, and the route ends at iteration $last"
+        }
+        puts "RESULT $stage detailed route: $markers violations kept, the route ending at iteration $last\
+            (written as $start ended)"
     } else {
         puts "RESULT $stage detailed route: 0 violations (written as $start ended)"
     }

@@ -26,7 +26,12 @@ set route_threads 8
 # of two iterations ends within three and a half hours. A database that still has violations after the last piece
 # is kept, so that sign-off reports them. The hold ECO's route settings are in flow/settings/bfd_cluster/eco.tcl.
 set route_piece_iterations {3 2}
-set route_end_iteration {}
+# The route now ends with the second piece, at iteration 4 (52 router markers), and keeps its markers. Started
+# again from that piece's database, the last piece's sweep had found 160 markers at 70% of the die after 67
+# minutes, more than the piece had ended with, so its next iteration would have visited the whole die again
+# (iteration 3, which did so with 1,225 markers, took 3 h 12 min on eight threads). Set this to {} to route on to
+# the end.
+set route_end_iteration 4
 set route_eco_end_iteration 0
 set route_marker_step 1
 set route_keep_violations 1
