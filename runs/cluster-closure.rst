@@ -140,3 +140,21 @@ router's threshold of 100, visited only the marked tiles (22 min). Of the
   V6 cut spacing at three M7 tracks, x = 715 to 747 um);
 * 20 lie in the collector's span (x = 1,399 to 1,416 um), spacing, shorts
   and rechecks on M2 to M4, 14 of them at one spot (1,407, 60.8 um).
+
+The last piece was then started from ``5_route.part2.odb`` (iterations 5
+to 33). Its sweep, in a fresh router session, had found 160 markers at 70%
+of the die after 67 minutes, more than the 52 with which the second piece
+had ended, so its first repair iteration would again have visited the whole
+die. It was stopped there. The cluster's route now ends with the second
+piece (``route_end_iteration 4`` in its route settings): the last piece
+writes that piece's database as it is, with its markers, and sign-off
+reports them. The hold ECO routes its cells' nets in one incremental
+iteration 0 on fourteen threads (``route_eco_iterations {}``), which checks
+the other nets and leaves the markers that it finds, since a continued
+route's iteration 3 would also visit the whole die above 100 markers.
+
+Routing the cluster to zero markers stays open. What this run showed: the
+repair iterations below 100 markers are short (22 minutes for iteration 4),
+but every new router session must first sweep the whole die (79 minutes on
+eight threads), and such a sweep counts markers that the session before it
+did not report.
