@@ -51,6 +51,34 @@ foreach inst [$block getInsts] {
     }
 }
 set fill_taken [dict create]
+# Where the level's settings ask for it (eco_cells_in_fences), a new cell stands only on fill that lies inside one of
+# the floorplan's fences. Fill also covers the strips that the fences leave clear, such as those in front of the
+# cluster's engine pin edges, where a new cell would stand among the port nets' pin access.
+if {[info exists eco_cells_in_fences] && $eco_cells_in_fences} {
+    set fences {}
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    if {![llength $fences]} {
+        error "ECO: the settings keep new cells inside the fences, and the database has none"
+    }
+    set inside {}
+    foreach cell $fill {
+        lassign $cell x_min y_min x_max inst
+        set y_max [[$inst getBBox] yMax]
+        foreach fence $fences {
+            lassign $fence fx0 fy0 fx1 fy1
+            if {$x_min >= $fx0 && $x_max <= $fx1 && $y_min >= $fy0 && $y_max <= $fy1} {
+                lappend inside $cell
+                break
+            }
+        }
+    }
+    puts "ECO: [llength $inside] of [llength $fill] fill cells lie inside the [llength $fences] fences"
+    set fill $inside
+}
 
 proc place_in_fill {inst reach} {
     lassign [$inst getLocation] target_x target_y
