@@ -3,7 +3,8 @@ set eco_change flow/eco_cluster.tcl
 
 
 # New cells stand only inside the floorplan's fences. Fill also covers the 2 um strip in front of each engine's pin
-# edge, which the fences leave clear of cells; on the first layout that the change was run on, one new gate stood in
-# that strip before engine 7's pins, and the touched-net route left three nets open there (u_engine7/ld_kind[1] and
-# two channel 7 inputs whose nets were released in the earlier rounds).
+# edge, which the fences leave clear of cells. On an earlier layout, whose fences still reached the pin edges, the
+# edit put one new gate (refresh_differs_4, an XOR2) 0.76 um from engine 7's pin edge, and the touched-net route
+# left three nets open there (u_engine7/ld_kind[1] and two channel 7 inputs whose nets were released in the earlier
+# rounds).
 set eco_cells_in_fences 1
