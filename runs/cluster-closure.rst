@@ -158,3 +158,33 @@ repair iterations below 100 markers are short (22 minutes for iteration 4),
 but every new router session must first sweep the whole die (79 minutes on
 eight threads), and such a sweep counts markers that the session before it
 did not report.
+
+ECO stages, final layout and timing on the ended route
+------------------------------------------------------
+
+From ``5_route.odb`` (the second piece's database, 52 router markers):
+
+.. code-block:: text
+
+   5_eco   RESULT eco setup round 1: 18 cells one flavour faster, WNS 8.9 ps at SS
+           RESULT eco: 231 drivers swapped to a faster flavour, 93 slew or capacitance violators left at SS
+   5_hold  RESULT before hold ECO ff setup WNS 275.2 ps, TNS 0.0 ps, hold WNS -29.9 ps
+           RESULT slower flavours ff setup WNS 275.2 ps, TNS 0.0 ps, hold WNS -22.8 ps
+           RESULT hold ECO: 183 cells given a slower flavour, 81 endpoints still under the margin
+           RESULT hold ECO: 81 hold cells inserted, 0 endpoints still under the margin
+           RESULT 5_hold detailed route: 298 violations     (iteration 0, 58 min on fourteen threads)
+   6_timing_func_ss    setup WNS 8.9 ps, hold WNS 23.2 ps
+   6_timing_func_ff    setup WNS 275.2 ps, hold WNS 5.0 ps
+   6_timing_shift_ss   setup WNS 364.3 ps, hold WNS 35.5 ps
+   6_timing_shift_ff   setup WNS 804.8 ps, hold WNS -5.5 ps (TNS -7.3 ps): scan_in[0] to
+                       u_dispatch.buffer_count[13]_reg, and in_tvalid at -1.8 ps
+
+The 93 slew violators at SS are the far ends of the crossing wires (worst
+``wire3391/A``, 408.1 ps against 320 ps), the class of the first whole
+run's slew row: the crossing rule on M6 has not brought them under the
+limit. The hold ECO's iteration 0, a fresh router session, counted 298
+markers against the 52 that the second piece ended with: 164 of them M2
+spacing, 140 in the channels and 120 in the collector's span. The hold ECO
+repairs the functional mode with the shift enable free; the two shift-mode
+misses at FF start at input ports, whose shift-mode budgets the flow's
+constraints do not hold.
