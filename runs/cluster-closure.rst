@@ -185,6 +185,7 @@ run's slew row: the crossing rule on M6 has not brought them under the
 limit. The hold ECO's iteration 0, a fresh router session, counted 298
 markers against the 52 that the second piece ended with: 164 of them M2
 spacing, 140 in the channels and 120 in the collector's span. The hold ECO
-repairs the functional mode with the shift enable free; the two shift-mode
-misses at FF start at input ports, whose shift-mode budgets the flow's
-constraints do not hold.
+times the flow's constraints (the functional mode with the shift enable and
+test mode free); timed with the shift mode's own constraints, the two input
+paths above miss hold at FF. Why they differ between the two was not
+traced.
