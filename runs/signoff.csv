@@ -2,20 +2,20 @@ name,figure,value
 bfd_cluster,bench_lanes,64
 bfd_cluster,bench_mean_iterations_x100,416
 bfd_cluster,bench_throughput_mbyte_s,13288
-bfd_cluster,cell_area_um2,6651.18
+bfd_cluster,cell_area_um2,6637.18
 bfd_cluster,core_area_um2,227402
 bfd_cluster,die_area_um2,234257
-bfd_cluster,excepted_endpoints,3211
+bfd_cluster,excepted_endpoints,3213
 bfd_cluster,exceptions,21
-bfd_cluster,hold_slack_ns,-0.002649
+bfd_cluster,hold_slack_ns,0.004986
 bfd_cluster,max_delays_ns,4.25
 bfd_cluster,period_ns,1
-bfd_cluster,power_mw,18.2327
-bfd_cluster,setup_slack_ns,0.054288
-bfd_cluster,synth_cells,23433
+bfd_cluster,power_mw,453.671
+bfd_cluster,setup_slack_ns,0.008912
+bfd_cluster,synth_cells,23402
 bfd_cluster,throughput_per_64_lanes_mbyte_s,13288
-bfd_cluster,timed_endpoints,34765
-bfd_cluster,wire_length_um,719445
+bfd_cluster,timed_endpoints,34757
+bfd_cluster,wire_length_um,738322
 bfd_engine,cell_area_um2,6547.94
 bfd_engine,core_area_um2,24186.5
 bfd_engine,die_area_um2,25548.8
