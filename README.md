@@ -13,14 +13,14 @@ status word per codeword. The target is ASAP7.
 ![routed cluster](doc/images/bfd_cluster_route.png)
 
 The engine's picture is of its signed-off layout (eleventh whole run); the
-cluster's is of its last whole run.
+cluster's is of the layout of its second whole run.
 
 The engine is **signed off** in both revisions (SIGNOFF PASS: revision A in
 its eleventh whole run, revision B in its second). The cluster is **not
 signed off** in either revision.
 `signoff/pending` holds every open miss with its figure; the cluster's rows
-are still those of its first whole run, because its rebuilt layout has not
-been routed to the end.
+come from its second whole run (SIGNOFF FAIL, 21 checks pass), on a layout
+whose detailed route was ended with markers left.
 
 * Engine, revision A: a write-pass register in each syndrome bank,
   synthesis that repeats, a wire keep-out along the macros' edges, long
@@ -36,16 +36,21 @@ been routed to the end.
 * Cluster, revision A: a grid kept clear of the engines' pin edges, padding
   in the collector's span, gated scan outputs with port buffers, a hold ECO
   that handles output ports, a wider rule for the longest crossings, a
-  folded clock spine held through the repairs, and a global route whose hold
-  repair keeps the narrow window of the dispatch's input ports (setup -1.2
-  ps at SS on one path, hold +7.6 ps at FF, `runs/cluster-timing.rst`). Its
-  detailed route runs in pieces: the first (iterations 0 to 2) ended with
-  1,297 router markers against 6,287 in the earlier route, 1,139 of them in
-  the collector's span. Later pieces continue the router's schedule in
-  single steps after one sweep that finds the markers (1,225 in 79 minutes
-  on eight threads); above 100 markers each repair iteration still visits
-  the whole die, about an hour, so the second piece (iterations 3 and 4)
-  was still running at the last commit (`runs/cluster-closure.rst`).
+  folded clock spine held through the repairs, and abstracts blocked over
+  the whole outline. Its detailed route runs in pieces that each write their
+  database: iterations 0 to 2 (1,297 router markers), then 3 and 4 (52). A
+  further piece's first sweep, in a fresh router session, counted more
+  markers than that (160 at 70% of the die), and above 100 markers each
+  repair iteration visits the whole die for an hour or more, so the route
+  now ends with the second piece and keeps its markers
+  (`route_end_iteration 4`). On that layout the second whole sign-off run
+  passes setup (+8.9 ps at SS), hold (+5.0 ps at FF), port-register skew,
+  the scan-out port buffers and the engine's abstract, which the first run
+  failed. Still open: 137 routing-rule violations and 25 shorts (74 of the
+  violations in channel 5, among the hold ECO's cells), 24 LVS shorts (the
+  supplies are no longer joined), 8 DRC markers on one crossing-rule net,
+  slew at the far ends of the crossing wires (93 pins at SS, worst 408.1
+  ps), and 2.41% IR drop on VDD (`runs/cluster-closure.rst`).
 * Revision B (early stop in every engine, read-refresh status bit at the top)
   is specified, modelled and patched (`eco/`), and its benches pass on both
   levels. Its ECO stages edit and place the routed revision-A databases
@@ -53,16 +58,18 @@ been routed to the end.
   signed-off engine, revision B meets timing when extracted (setup +11.8 ps
   at SS, hold +5.1 ps at FF), with a repeater of the old buffer's size for
   the loads that the edit gives a spare AO22 (-63.3 ps without it, on the
-  ninth run's engine). On the earlier cluster layout it
-  missed by 2.8 ps on a long reset wire, which the edit now buffers (not run
-  since). The engine's revision B is signed off (SIGNOFF PASS, 29 checks,
+  ninth run's engine). On an earlier cluster layout it
+  missed by 2.8 ps on a long reset wire, which the edit now buffers; there
+  the touched-net route also left three nets open at engine 7's pins, where
+  one new gate stood, so the edit now keeps new cells inside the floorplan's
+  fences. The engine's revision B is signed off (SIGNOFF PASS, 29 checks,
   0.0044% of its cells changed); its first run had failed only the three
   checks that read revision B's synthesis netlist, which the flow had not
-  built (`runs/eco-revb.rst`). The cluster's revision B has no final layout
-  to sign off.
+  built (`runs/eco-revb.rst`). The cluster's revision B was built on the cluster's current final layout
+  at the last commit (`runs/eco-revb.rst`).
 
-The cluster's last whole run is its first (SIGNOFF FAIL, `runs/full-pass.rst`,
-from the flow at commit 8d51f7f), on the engine before its rebuild.
+The cluster's last whole run is its second (SIGNOFF FAIL, 21 checks pass,
+`runs/cluster-closure.rst`); its first is in `runs/full-pass.rst`.
 
 The RTL is frozen at commit 4d0e08a ("Reset the FIFOs' write sides from the
 collector's staged reset"). Since then one change has gone in, with its
@@ -79,8 +86,8 @@ Unless a row names a later run, the figures come from the last whole runs.
 | engine revision B sign-off | SIGNOFF PASS, ECO within 1% of cells | SIGNOFF PASS, 29 checks pass; setup +11.8 ps at SS, hold +5.1 ps at FF; 0.0044% of cells changed | second `signoff run signoff/bfd_engine_eco.toml`, `runs/eco-revb.rst` |
 | engine DRC, LVS, IR drop | clean, 1.5% | DRC, LVS and IR pass; 54.43 mW (estimate: typical-only SRAM views) | eleventh whole `signoff run` |
 | cluster clocks | 1.0 ns core, 1.25 ns fabric | extracted final layout: setup +54.3 ps at SS, hold -2.6 ps at FF (the `in_tready` port alone; -17.6 ps before the hold ECO); flat with the engines, every register clocked in both modes: setup +53.5 ps, hold -2.4 ps at FF in both modes (`in_tready`), +2.0 ps across the engines' ports | `runs/full-pass.rst`, `runs/flat-timing-gates.rst` |
-| cluster sign-off | SIGNOFF PASS | SIGNOFF FAIL, 17 checks pass; structure, crossings, equiv and rtl failed on configuration and pass since it was completed; open: routing (1,365 markers), DRC, LVS shorts, slew, port-register skew, hold at `in_tready` (-2.6 ps at FF), scan-out port buffers, the engine's abstract in the database | first whole `signoff run`, `runs/full-pass.rst` |
-| cluster DRC, LVS, IR drop | clean, 1.5% | DRC: 189 markers in six rules on the 487 of 2,431 windows drawn; LVS: 70 shorts, VDD and VSS joined at engine 0's west pins; IR 1.29% on VDD with each engine at its own run's 54.66 mW (estimate: typical-only SRAM views) | first whole `signoff run` and its configuration run, `runs/full-pass.rst` |
+| cluster sign-off | SIGNOFF PASS | SIGNOFF FAIL, 21 checks pass; open: routing (137 rule violations and 25 shorts), LVS shorts, DRC, slew at the crossings' far ends, IR drop | second whole `signoff run`, `runs/cluster-closure.rst` |
+| cluster DRC, LVS, IR drop | clean, 1.5% | DRC: 8 markers in two rules on the 487 of 2,431 windows drawn, all on one crossing-rule net; LVS: 24 shorts, supplies apart; IR 2.41% on VDD with each engine at its own run's 54.43 mW (estimate: typical-only SRAM views) | second whole `signoff run`, `runs/cluster-closure.rst` |
 | throughput, 64 lanes | 13,000 MB/s at a mean of at least 4 iterations | 13,288 MB/s at 4.16 iterations | cluster bench `test=workload` |
 | throughput, revision B | (early stop) | 14,610 MB/s at 4.16 iterations | revision B's cluster bench `test=workload` |
 | engine size | 52,000 cells at most (twice the plan) | 41,207 synthesized (40,703 in the last whole run) | `runs/engine-closure.rst` |
