@@ -320,6 +320,15 @@ def is_sequential(master):
     return re.match(r"^(DFF|SDF|DHL|DLL)", master.name) is not None
 
 
+# Ports that the shift holds at 1 at any level; the gate at a chain's end that joins its scan output with test mode
+# passes the chain's data while they are held.
+HELD_HIGH = sorted({port for settings in LEVELS.values() for port in settings["held_high"]})
+
+
+def is_and_gate(name):
+    return re.match(r"^AND[2-5]x", name) is not None
+
+
 class Design:
     def __init__(self, modules, cells):
         self.modules = modules
@@ -379,6 +388,19 @@ class Design:
                 ends.setdefault(nets.find((port, index)), []).append((port, index))
         chains = len(port_bits(module, "scan_in")) if "scan_in" in module.directions else 0
 
+        # nets that a held-high input port drives, directly or through non-inverting repeaters
+        held = set()
+        pending = [root for root, ends in inputs.items() if any(port in HELD_HIGH for port, _ in ends)]
+        while pending:
+            net = pending.pop()
+            if net in held:
+                continue
+            held.add(net)
+            for instance, pin, _ in sinks.get(net, []):
+                name = masters[instance.name].name
+                if pin == "A" and is_repeater(name) and not name.startswith(("INV", "CKINV")) and instance.pins.get("Y"):
+                    pending.append(nets.find(instance.pins["Y"][0]))
+
         def chain_sinks(root):
             found = []
             pending = [(root, 0)]
@@ -404,6 +426,11 @@ class Design:
                         output = instance.pins.get("Y")
                         if output:
                             pending.append((nets.find(output[0]), parity ^ master.name.startswith(("INV", "CKINV"))))
+                    elif is_and_gate(master.name) and instance.pins.get("Y") and all(
+                            nets.find(bits[0]) in held for other, bits in instance.pins.items()
+                            if other not in (pin, "Y") and bits):
+                        # an AND whose other inputs are all held high passes the chain's data
+                        pending.append((nets.find(instance.pins["Y"][0]), parity))
             return found
 
         results = []
