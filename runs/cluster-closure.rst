@@ -235,3 +235,15 @@ spacings) and the crossing-rule net ``net5442`` (28 non-rectangular M6
 shapes and 4 M6 spacings), which also holds all eight DRC markers. The IR
 drop rose from 1.29% to 2.41% with the rebuilt grid; its cause has not
 been traced.
+
+The project's own checks on that layout: ``scripts/flat_timing.py`` (the
+cluster flat with its eight engines, each with its own parasitics) passes
+in both modes at both corners (functional: setup +8.9 ps at SS, hold +17.6
+ps at SS and +3.1 ps at FF; shift: setup +364.3 ps at SS, hold +3.1 ps at
+FF), so the flat-timing row is gone from ``signoff/pending``.
+``scripts/scan_shift.py`` first failed on every chain: its trace stopped at
+the test-mode gate that now stands at each chain's end. It now passes
+through an AND gate whose other inputs the shift holds high, and all nine
+chains trace and shift (7,053, 7,061, 7,053, 7,062, 7,061, 7,053, 7,061,
+7,070 and 332 flops); with chain 3 cut (``--break-chain 3``) it fails, as
+it should.

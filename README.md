@@ -85,7 +85,7 @@ Unless a row names a later run, the figures come from the last whole runs.
 | engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, 6 not applicable | eleventh whole `signoff run`, `runs/engine-closure.rst` |
 | engine revision B sign-off | SIGNOFF PASS, ECO within 1% of cells | SIGNOFF PASS, 29 checks pass; setup +11.8 ps at SS, hold +5.1 ps at FF; 0.0044% of cells changed | second `signoff run signoff/bfd_engine_eco.toml`, `runs/eco-revb.rst` |
 | engine DRC, LVS, IR drop | clean, 1.5% | DRC, LVS and IR pass; 54.43 mW (estimate: typical-only SRAM views) | eleventh whole `signoff run` |
-| cluster clocks | 1.0 ns core, 1.25 ns fabric | extracted final layout: setup +54.3 ps at SS, hold -2.6 ps at FF (the `in_tready` port alone; -17.6 ps before the hold ECO); flat with the engines, every register clocked in both modes: setup +53.5 ps, hold -2.4 ps at FF in both modes (`in_tready`), +2.0 ps across the engines' ports | `runs/full-pass.rst`, `runs/flat-timing-gates.rst` |
+| cluster clocks | 1.0 ns core, 1.25 ns fabric | extracted final layout: setup +8.9 ps at SS, hold +5.0 ps at FF; flat with the engines, every register clocked: setup +8.9 ps at SS and hold +3.1 ps at FF in both modes | second whole `signoff run`, `scripts/flat_timing.py`, `runs/cluster-closure.rst` |
 | cluster sign-off | SIGNOFF PASS | SIGNOFF FAIL, 21 checks pass; open: routing (137 rule violations and 25 shorts), LVS shorts, DRC, slew at the crossings' far ends, IR drop | second whole `signoff run`, `runs/cluster-closure.rst` |
 | cluster DRC, LVS, IR drop | clean, 1.5% | DRC: 8 markers in two rules on the 487 of 2,431 windows drawn, all on one crossing-rule net; LVS: 24 shorts, supplies apart; IR 2.41% on VDD with each engine at its own run's 54.43 mW (estimate: typical-only SRAM views) | second whole `signoff run`, `runs/cluster-closure.rst` |
 | throughput, 64 lanes | 13,000 MB/s at a mean of at least 4 iterations | 13,288 MB/s at 4.16 iterations | cluster bench `test=workload` |
