@@ -422,3 +422,44 @@ signed-off revision-A database), and all passed:
                                                                        PASS clock_tree, clock_sinks
    new flip-flops: u_sequencer.early_stop_off_reg                      PASS new_flop_leaves, new_flop_chains
    scan shift bfd_engine revision B PASS: 8 chains shift, lengths 764, 765, 764, 765, 765, 764, 766, 765 (98 s)
+
+The cluster's revision B on the cluster's second whole run's layout
+--------------------------------------------------------------------
+
+A trial of the cluster's stages on an earlier cluster layout (the first
+whole run's, whose fences reached the engines' pin edges) placed one new
+gate, ``refresh_differs_4`` (XOR2), 0.76 um from engine 7's pin edge, and
+its touched-net route ended with three nets open there
+(``u_engine7/ld_kind[1]`` and two channel 7 inputs, ``rs_data[1022]`` and
+``rs_data[1018]``, whose nets had been released in the earlier rounds). The
+edit now takes fill only inside the floorplan's fences at the cluster
+(``eco_cells_in_fences``), which stop 2 um short of each pin edge.
+
+On the cluster's current final layout (``make cluster-eco-timing
+cluster-eco-views``, its start that layout's ``6_final.odb``):
+
+.. code-block:: text
+
+   ECO: 470570 of 555992 fill cells lie inside the 9 fences
+   ECO placed eco_refresh_differs_4_gate (XOR2x1_ASAP7_75t_R) at (1217.268, 61.290) um, 80.41 um from its target
+   RESULT eco revision B: 16 cells added, 15 spares used, 56 nets touched (25 with wires taken off),
+          111 fill cells taken out, -98 instances in all
+   RESULT 7_route: round 1 leaves markers with held nets, released for the next round: net8190, net6147,
+          u_data_fifo._4085_, u_data_fifo._4920_, u_status_fifo._400_, u_status_fifo._11_
+   RESULT 7_route: round 2 leaves markers with held nets, released for the next round: u_channel7._457_
+   RESULT 7_route: round 3 checked over (1208.1 1.2) to (1425.5 163.0) um, 2 held nets in markers with routed
+          nets or their cells
+   RESULT 7_route: 63 of 63 routed nets join all their pins
+   RESULT 7_route: 37782 held nets compared with the edited database, 0 differ
+
+The edit took 102 s and the touched-net route 6,407 s on three threads
+(three rounds, beside the revision-A sign-off run). Round 3 still left two
+held nets in markers with the routed ones; the route has no more rounds.
+Timing of the final layout, one session a mode and corner:
+
+.. code-block:: text
+
+   func ss  setup WNS 8.5 ps, hold WNS 23.9 ps        func ff  setup WNS 275.0 ps, hold WNS 5.0 ps
+   shift ss setup WNS 364.3 ps, hold WNS 35.5 ps      shift ff setup WNS 728.4 ps, hold WNS -5.5 ps (TNS -7.3 ps)
+
+The shift-mode hold miss at FF is revision A's (the same two input paths).
