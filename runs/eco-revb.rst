@@ -463,3 +463,19 @@ Timing of the final layout, one session a mode and corner:
    shift ss setup WNS 364.3 ps, hold WNS 35.5 ps      shift ff setup WNS 728.4 ps, hold WNS -5.5 ps (TNS -7.3 ps)
 
 The shift-mode hold miss at FF is revision A's (the same two input paths).
+
+The project's own revision B checks on that layout (``make
+cluster-eco-checks``, against the cluster's revision-A final database):
+
+.. code-block:: text
+
+   grid: 79171 wires and vias before, 79171 after                      PASS grid
+   clock tree: 2239 cells and 7882 sinks before, 2239 cells and 7887 sinks after
+                                                                       PASS clock_tree, clock_sinks
+   new flip-flops: refresh_iterations[0]_reg to refresh_iterations[4]_reg
+                                                                       PASS new_flop_leaves, new_flop_chains
+   scan shift bfd_cluster revision B PASS: 9 chains shift, lengths 7053, 7066, 7053, 7062, 7061, 7053, 7069,
+                                           7070, 332 (240 s)
+
+Chain 1 holds the five new flip-flops, and chain 6 the eight engines' new
+flip-flop, one in each engine's chain 6.
