@@ -479,3 +479,33 @@ cluster-eco-checks``, against the cluster's revision-A final database):
 
 Chain 1 holds the five new flip-flops, and chain 6 the eight engines' new
 flip-flop, one in each engine's chain 6.
+
+Sign-off of the cluster's revision B
+------------------------------------
+
+``signoff run signoff/bfd_cluster_eco.toml -j 14 --out
+build/signoff/bfd_cluster_eco --record`` on that layout:
+
+.. code-block:: text
+
+   figures: bench_throughput_mbyte_s=14610 bench_mean_iterations_x100=416 bench_lanes=64 synth_cells=23446
+            die_area_um2=2.3426e+05 core_area_um2=2.274e+05 cell_area_um2=6640.1 wire_length_um=7.4222e+05
+            period_ns=1 setup_slack_ns=0.008471 hold_slack_ns=0.004986 timed_endpoints=34779 exceptions=21
+            excepted_endpoints=3213 max_delays_ns=4.25 throughput_per_64_lanes_mbyte_s=14610 eco_cells_changed_pct=0.0
+   SIGNOFF FAIL bfd_cluster_eco (not signed off): 23 passed; failed: routing, power, ir, drc, lvs, parasitics,
+            electrical; not applicable: antenna, rebuilt, faults, record
+
+Frozen, goals, slack and clocks pass. Beyond revision A's misses, the ECO
+adds three routing markers (a short beside the new flip-flops and two M3
+corner spacings, which are also the two new DRC markers, M3.S.6) and one
+LVS short. The slew check finds 136 pins over the limit at SS, among them
+``spare_7/A`` (653.4 ps) and ``u_channel7._1043_/Y`` (617.5 ps): the edit
+joins channel 7's registers to spares beside the status FIFO, about 165 um
+east, with no repeater on those wires. Parasitics, power and IR drop fail
+on the five new flip-flops: the run's timing reads every net on them as
+unannotated and stops its power analysis with "the parasitics do not fit
+the layout (net refresh_iterations\[3\]_reg not found)". The project's own
+SPEF holds those nets with every pin joined, and a plain OpenSTA session
+with the same netlist and SPEF reported none of their drivers as
+unannotated; the difference was not traced. The new flip-flops are named
+``refresh_iterations[k]_reg`` at the top level.

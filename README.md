@@ -65,8 +65,14 @@ whose detailed route was ended with markers left.
   fences. The engine's revision B is signed off (SIGNOFF PASS, 29 checks,
   0.0044% of its cells changed); its first run had failed only the three
   checks that read revision B's synthesis netlist, which the flow had not
-  built (`runs/eco-revb.rst`). The cluster's revision B was built on the cluster's current final layout
-  at the last commit (`runs/eco-revb.rst`).
+  built (`runs/eco-revb.rst`). The cluster's revision B is built on the cluster's current final layout
+  (16 cells added, all 63 touched nets joined, setup +8.5 ps at SS, hold
+  +5.0 ps at FF; its own checks pass), and its first sign-off run fails
+  (SIGNOFF FAIL, 23 checks pass): revision A's misses, three routing and
+  two DRC markers at the ECO's cells, 136 slew pins at SS on the long wires
+  from channel 7 to the spares (worst 653.4 ps), and power and IR drop,
+  which stopped because the sign-off run's timing does not find the five
+  new flip-flops by their names in the parasitics (`runs/eco-revb.rst`).
 
 The cluster's last whole run is its second (SIGNOFF FAIL, 21 checks pass,
 `runs/cluster-closure.rst`); its first is in `runs/full-pass.rst`.
@@ -84,6 +90,7 @@ Unless a row names a later run, the figures come from the last whole runs.
 | engine clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 ns | setup +50.4 ps at SS, hold +5.2 ps at FF, extracted | eleventh whole `signoff run`, `runs/engine-closure.rst` |
 | engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, 6 not applicable | eleventh whole `signoff run`, `runs/engine-closure.rst` |
 | engine revision B sign-off | SIGNOFF PASS, ECO within 1% of cells | SIGNOFF PASS, 29 checks pass; setup +11.8 ps at SS, hold +5.1 ps at FF; 0.0044% of cells changed | second `signoff run signoff/bfd_engine_eco.toml`, `runs/eco-revb.rst` |
+| cluster revision B sign-off | SIGNOFF PASS, ECO within 1% of cells | SIGNOFF FAIL, 23 checks pass; setup +8.5 ps at SS, hold +5.0 ps at FF; open: revision A's misses, slew from channel 7 to the spares, ECO routing and DRC markers, parasitics of the new flip-flops, power and IR not run | first `signoff run signoff/bfd_cluster_eco.toml`, `runs/eco-revb.rst` |
 | engine DRC, LVS, IR drop | clean, 1.5% | DRC, LVS and IR pass; 54.43 mW (estimate: typical-only SRAM views) | eleventh whole `signoff run` |
 | cluster clocks | 1.0 ns core, 1.25 ns fabric | extracted final layout: setup +8.9 ps at SS, hold +5.0 ps at FF; flat with the engines, every register clocked: setup +8.9 ps at SS and hold +3.1 ps at FF in both modes | second whole `signoff run`, `scripts/flat_timing.py`, `runs/cluster-closure.rst` |
 | cluster sign-off | SIGNOFF PASS | SIGNOFF FAIL, 21 checks pass; open: routing (137 rule violations and 25 shorts), LVS shorts, DRC, slew at the crossings' far ends, IR drop | second whole `signoff run`, `runs/cluster-closure.rst` |
@@ -144,8 +151,9 @@ Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode) into
 `build/handoff/LEVEL/A/` and `build/handoff/LEVEL/B/`, each with a
 `MANIFEST`. It reads the final layouts as files and stops, naming the target
 that builds them, where one is missing; `doc/integration.rst` describes the
-views. The engine's revision A is the only set whose final layout exists so
-far.
+views. At the last commit all four final layouts exist; `make
+handoff-cluster-a` collected the cluster's revision A views (9 files), and
+the cluster's views carry the misses listed above.
 
 The project's own checks:
 
