@@ -152,8 +152,8 @@ Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode) into
 `MANIFEST`. It reads the final layouts as files and stops, naming the target
 that builds them, where one is missing; `doc/integration.rst` describes the
 views. At the last commit all four final layouts exist; `make
-handoff-cluster-a` collected the cluster's revision A views (9 files), and
-the cluster's views carry the misses listed above.
+handoff-cluster-a`, `handoff-cluster-b` and `handoff-engine-b` collected 9
+files each, and the cluster's views carry the misses listed above.
 
 The project's own checks:
 
