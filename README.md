@@ -18,9 +18,11 @@ cluster's is of the layout of its second whole run.
 The engine is **signed off** in both revisions (SIGNOFF PASS: revision A in
 its eleventh whole run, revision B in its second). The cluster is **not
 signed off** in either revision.
-`signoff/pending` holds every open miss with its figure; the cluster's rows
-come from its second whole run (SIGNOFF FAIL, 21 checks pass), on a layout
-whose detailed route was ended with markers left.
+`signoff/pending` holds every open miss with its figure; the cluster's
+revision A rows come from its second whole run (SIGNOFF FAIL, 21 checks
+pass), on a layout whose detailed route was ended with markers left, and
+its revision B rows from that revision's first run (SIGNOFF FAIL, 23 checks
+pass).
 
 * Engine, revision A: a write-pass register in each syndrome bank,
   synthesis that repeats, a wire keep-out along the macros' edges, long
