@@ -57,7 +57,7 @@ $(eval $(call stage,bfd_engine,5_slew_place,5_slew.placed.odb,\
     flow/settings/bfd_engine/route.tcl flow/settings/bfd_engine/eco.tcl $(call CORNERS_OPEN,bfd_engine),\
     $(BACKEND_OPENROAD) flow/eco_slew.tcl))
 $(eval $(call stage,bfd_engine,5_slew,5_slew.odb,\
-    $(ENGINE)/5_slew.placed.odb flow/eco_route.tcl flow/eco_route_setup.tcl flow/eco_scratch_route.tcl \
+    $(ENGINE)/5_slew.placed.odb flow/eco_route.tcl flow/eco_wire.tcl flow/eco_route_setup.tcl flow/eco_scratch_route.tcl \
     flow/eco_route_check.tcl flow/droute.tcl \
     flow/settings/bfd_engine/design.tcl flow/settings/bfd_engine/route.tcl flow/settings/bfd_engine/eco.tcl,\
     ECO_ROUTE_INPUT=5_slew.placed ECO_ROUTE_STAGE=5_slew ECO_ROUTE_SETTINGS=flow/settings/bfd_engine/eco.tcl \
@@ -159,12 +159,20 @@ $(eval $(call stage,bfd_cluster,5_eco,5_eco.odb,\
     $(CLUSTER)/5_route.odb flow/eco.tcl flow/extract.tcl constraints/bfd_cluster.func.sdc $(CLUSTER_VIEWS) \
     $(call CORNERS_OPEN,bfd_cluster),\
     BLOCK_VIEW=final $(BACKEND_OPENROAD) flow/eco.tcl))
-# Hold ECO: hold cells in front of the endpoints under the margin at the fast corner, and those nets routed again
-$(eval $(call stage,bfd_cluster,5_hold,5_hold.odb,\
+# Hold ECO: hold cells in front of the endpoints under the margin at the fast corner, the crossing rule for crossing
+# nets over the ECO's slew, and the nets of the route's markers; those nets are then routed alone in a scratch
+# session, every other net held, and spliced back (flow/eco_route.tcl)
+$(eval $(call stage,bfd_cluster,5_hold_place,5_hold.placed.odb,\
     $(CLUSTER)/5_eco.odb flow/eco_hold.tcl flow/droute.tcl flow/extract.tcl flow/fences.tcl flow/settings/bfd_cluster/place.tcl \
     flow/settings/bfd_cluster/cts.tcl flow/settings/bfd_cluster/route.tcl flow/settings/bfd_cluster/eco.tcl \
     $(CLUSTER_VIEWS) $(call CORNERS_OPEN,bfd_cluster),\
     BLOCK_VIEW=final $(BACKEND_OPENROAD) flow/eco_hold.tcl))
+$(eval $(call stage,bfd_cluster,5_hold,5_hold.odb,\
+    $(CLUSTER)/5_hold.placed.odb flow/eco_route.tcl flow/eco_wire.tcl flow/eco_route_setup.tcl flow/eco_scratch_route.tcl \
+    flow/eco_route_check.tcl flow/droute.tcl $(CLUSTER_VIEWS) \
+    flow/settings/bfd_cluster/design.tcl flow/settings/bfd_cluster/route.tcl flow/settings/bfd_cluster/eco.tcl,\
+    BLOCK_VIEW=final ECO_ROUTE_INPUT=5_hold.placed ECO_ROUTE_STAGE=5_hold ECO_ROUTE_SETTINGS=flow/settings/bfd_cluster/eco.tcl \
+    $(BACKEND_OPENROAD) flow/eco_route.tcl))
 $(eval $(call stage,bfd_cluster,6_final,6_final.gds,\
     $(CLUSTER)/5_hold.odb $(ENGINE)/6_final.gds $(ENGINE)/bfd_engine.lef flow/finish.tcl \
     flow/settings/bfd_cluster/design.tcl flow/settings/bfd_cluster/route.tcl,\

@@ -33,12 +33,11 @@ proc report_corners {title} {
 report_corners "before hold ECO"
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $out/5_hold.before.rpt
 
-# Leave the database as it is when hold holds its margin.
+# Add no hold cell when hold holds its margin.
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$hold_slack >= $eco_hold_margin} {
+set hold_needed [expr {$hold_slack < $eco_hold_margin}]
+if {!$hold_needed} {
     puts "RESULT hold ECO: worst hold slack $hold_slack ps, no cell added"
-    file copy -force $out/5_eco.odb $out/5_hold.odb
-    exit
 }
 
 # endpoints under a hold slack
@@ -106,17 +105,16 @@ proc slow_hold_path {endpoint} {
 
 # Slow the violating paths down first, since that needs no new wiring.
 set swapped 0
-foreach pin [hold_endpoints $eco_hold_margin] {
-    if {[llength [endpoint_object $pin]]} {
-        incr swapped [slow_hold_path $pin]
+set endpoints {}
+if {$hold_needed} {
+    foreach pin [hold_endpoints $eco_hold_margin] {
+        if {[llength [endpoint_object $pin]]} {
+            incr swapped [slow_hold_path $pin]
+        }
     }
-}
-report_corners "slower flavours"
-set endpoints [hold_endpoints $eco_hold_margin]
-puts "RESULT hold ECO: $swapped cells given a slower flavour, [llength $endpoints] endpoints still under the margin"
-if {![llength $endpoints]} {
-    write_db $out/5_hold.odb
-    exit
+    report_corners "slower flavours"
+    set endpoints [hold_endpoints $eco_hold_margin]
+    puts "RESULT hold ECO: $swapped cells given a slower flavour, [llength $endpoints] endpoints still under the margin"
 }
 
 # Lock every placed cell, so that only the new hold buffers move in legalization.
@@ -129,11 +127,17 @@ foreach inst [$block getInsts] {
 }
 set cells_before [llength [$block getInsts]]
 
+# the incremental global route on the route's layers and adjustments
+set_routing_layers -signal $signal_routing_layers -clock $clock_routing_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
 # Put a hold cell in front of each violating endpoint, the smallest that meets the margin at the fast corner and
 # keeps the setup margin at the slow one. repair_timing -hold does not serve here: the nets that it splits lose
 # their extracted parasitics and it then chases its own estimates. At an output port the cell goes in front of the
 # port's buffer, which stays the port's driver.
-global_route -start_incremental
 unset_dont_use $hold_cells
 set count 0
 set left {}
@@ -187,6 +191,120 @@ foreach pin $endpoints {
 report_corners "hold cells unplaced"
 puts "RESULT hold ECO: $count hold cells inserted, [llength $left] endpoints still under the margin"
 
+# Nets routed again besides those of the hold cells, chosen after the hold cells, since a net whose pins move loses
+# its extracted parasitics. Taking a net's wire off and moving one of its pins off and back marks it for the
+# incremental global route.
+set reroute [dict create]
+proc reroute_net {net reason} {
+    if {[dict exists $::reroute [$net getName]]} return
+    dict set ::reroute [$net getName] $reason
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    set iterms [$net getITerms]
+    set iterm [lindex $iterms 0]
+    foreach candidate $iterms {
+        if {[$candidate isInputSignal]} {
+            set iterm $candidate
+            break
+        }
+    }
+    if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+# Crossing wires: a net whose pins lie further apart than an engine is wide, and whose extracted slew at a load
+# exceeds the ECO's crossing slew at any corner, gets the crossing rule (the wider M6) and is routed again. Global
+# route gave the rule by its own estimate, before repair split the long nets; the repair's new crossing nets
+# (driven by its wire buffers) reached 320 to 408 ps at sign-off's slow corner with the kit's width, while no net on
+# the rule went over the limit.
+if {[info exists eco_crossing_slew]} {
+    set widened 0
+    set at_edge 0
+    set worst 0.0
+    set die [$block getDieArea]
+    set edge_margin [ord::microns_to_dbu $eco_crossing_edge_margin]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net getNonDefaultRule] ne "NULL"} continue
+        set xs {}
+        set loads {}
+        foreach iterm [$net getITerms] {
+            lappend xs [[$iterm getBBox] xCenter]
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {![llength $loads] || [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] <= \
+            [ord::microns_to_dbu $crossing_span]} continue
+        set slew 0.0
+        foreach iterm $loads {
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set slew [expr {max($slew, [get_property $pin slew_max])}]
+        }
+        if {$slew <= $eco_crossing_slew} continue
+        # A net whose route runs along the die's top or bottom row keeps its width: the first run gave the rule to
+        # such a net (net3847, whose M6 runs at y = 163.6 um), and the router stopped with DRT-0255, finding no
+        # path for the wider wire there.
+        set edge 0
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            if {[$box yMax] > [$die yMax] - $edge_margin || [$box yMin] < [$die yMin] + $edge_margin} {
+                set edge 1
+                break
+            }
+        }
+        if {$edge} {
+            puts [format "HOLD ECO crossing net %s: %.1f ps, left at its width along the die's edge" [$net getName] $slew]
+            incr at_edge
+            continue
+        }
+        set worst [expr {max($worst, $slew)}]
+        assign_ndr -ndr crossing -net [$net getName]
+        reroute_net $net crossing
+        puts [format "HOLD ECO crossing net %s: %.1f ps, given the crossing rule" [$net getName] $slew]
+        incr widened
+    }
+    puts [format "RESULT crossing nets: %d over %.0f ps given the crossing rule, worst %.1f ps; %d left along the\
+        die's edge" $widened $eco_crossing_slew $worst $at_edge]
+}
+
+# The signal nets in the markers that the detailed route ended with are routed again with the others.
+if {[info exists eco_reroute_marker_nets] && $eco_reroute_marker_nets} {
+    set report $out/5_route.drc.rpt
+    if {![file exists $report]} {
+        error "hold ECO: no marker report $report of the detailed route"
+    }
+    set file [open $report]
+    set markers 0
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^\s*violation type:} $line]} {
+            incr markers
+        }
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        foreach source [split [string trim $sources]] {
+            if {![string match net:* $source]} continue
+            # the report escapes brackets as the database's own names do, and a name that the netlist brought
+            # keeps them there; the flow's new nets have none
+            set name [string range $source 4 end]
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\ {}} $name]]
+            }
+            if {$net eq "NULL"} {
+                error "hold ECO: marker net $name is not in the database"
+            }
+            if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+            reroute_net $net marker
+        }
+    }
+    close $file
+    set count [llength [lsearch -all [dict values $reroute] marker]]
+    puts "RESULT route markers: $count signal nets in the $markers markers of the detailed route routed again"
+}
+
 # place the new buffers in their fences
 set added {}
 foreach inst [$block getInsts] {
@@ -203,7 +321,6 @@ foreach inst $placed {
 }
 
 # Take the wires off every net that a new buffer joins, and route those nets again.
-set rerouted 0
 foreach inst $added {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -211,22 +328,20 @@ foreach inst $added {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
-            incr rerouted
+        }
+        if {![dict exists $reroute [$net getName]]} {
+            dict set reroute [$net getName] hold
         }
     }
 }
 global_route -end_incremental
 global_connect
 check_placement -verbose
-puts "RESULT hold ECO: [llength $added] cells added, [expr {[llength [$block getInsts]] - $cells_before}] in all, $rerouted nets rerouted"
+puts "RESULT hold ECO: [llength $added] cells added, [expr {[llength [$block getInsts]] - $cells_before}] in all,\
+    [dict size $reroute] nets to route again"
 
-# Keep the placed and globally routed state, so that a stopped detailed route can start again from here.
+# The nets are routed in a scratch session with every other net held (flow/eco_route.tcl, stage 5_hold).
 write_db $out/5_hold.placed.odb
-set_routing_layers -signal $signal_routing_layers -clock $clock_routing_layers
-if {$route_eco_iterations ne {}} {
-    # route the new nets in the sweep, then repair where markers are (flow/droute.tcl)
-    route_continue 5_hold {*}$route_eco_iterations
-} else {
-    route_in_detail 5_hold $route_eco_end_iteration
-}
-write_db $out/5_hold.odb
+set file [open $out/5_hold.placed.nets.txt w]
+puts $file [join [dict keys $reroute] "\n"]
+close $file

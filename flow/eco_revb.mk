@@ -38,7 +38,7 @@ $(eval $(call stage,bfd_cluster_eco,1_synth,1_synth.v,\
 
 # engine: the change, placement of the new cells and global route of the touched nets; then the detailed route of
 # the touched nets alone, in a scratch session, spliced back into the edited database
-ECO_ROUTE_SCRIPTS = flow/eco_route.tcl flow/eco_route_setup.tcl flow/eco_scratch_route.tcl flow/eco_route_check.tcl flow/droute.tcl
+ECO_ROUTE_SCRIPTS = flow/eco_route.tcl flow/eco_wire.tcl flow/eco_route_setup.tcl flow/eco_scratch_route.tcl flow/eco_route_check.tcl flow/droute.tcl
 ENGINE_ECO_SETTINGS = $(foreach name,design route eco,flow/settings/bfd_engine_eco/$(name).tcl) \
     flow/settings/bfd_engine/design.tcl flow/settings/bfd_engine/route.tcl
 $(eval $(call stage,bfd_engine_eco,7_edit,7_edit.odb,\

@@ -51,43 +51,7 @@ proc block_wiring {block} {
     return $wiring
 }
 
-# A wire decoded by name (layers, points, vias, rules and patches), to compare wires of two blocks.
-proc wire_text {wire} {
-    set text {}
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-        switch $opcode [list \
-            $::odb::dbWireDecoder_PATH {
-                lappend text path [[$decoder getLayer] getName] [$decoder getWireType]
-            } \
-            $::odb::dbWireDecoder_POINT {
-                lappend text point {*}[$decoder getPoint]
-            } \
-            $::odb::dbWireDecoder_POINT_EXT {
-                lappend text point {*}[$decoder getPoint_ext]
-            } \
-            $::odb::dbWireDecoder_TECH_VIA {
-                lappend text via [[$decoder getTechVia] getName]
-            } \
-            $::odb::dbWireDecoder_VIA {
-                lappend text via [[$decoder getVia] getName]
-            } \
-            $::odb::dbWireDecoder_RECT {
-                set index [$decoder getJunctionId]
-                lappend text patch {*}[lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]
-            } \
-            $::odb::dbWireDecoder_RULE {
-                set rule [$decoder getRule]
-                lappend text rule [[$rule getNonDefaultRule] getName] [[$rule getLayer] getName]
-            } \
-            default {
-                lappend text opcode $opcode
-            } \
-        ]
-    }
-    return $text
-}
+source flow/eco_wire.tcl
 
 # The pins of a net that its wire does not join to its first pin. Every pin, wire segment and via is a node, and
 # two nodes join where boxes of theirs on one layer touch or overlap.
@@ -249,8 +213,7 @@ proc splice_scratch {routed_nets} {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
-        set wire [odb::dbWire_create $net]
-        $wire append [$routed getWire]
+        set wire [copy_wire [$routed getWire] $net]
         if {[wire_text $wire] ne [wire_text [$routed getWire]]} {
             lappend failures "routed net $name: the spliced wire differs from the scratch route's"
         }
@@ -312,10 +275,11 @@ proc check_spliced {routed_nets round} {
 # the access points of held pins, and a route inside it lost the wires of the held nets. Where the router, or the
 # check of the spliced layout, leaves a marker between a routed net and a held signal net, that held net is routed
 # again with them in the next round, as the held wiring may leave a pin of a new cell no access. Clock nets are always
-# held. ECO_ROUTE_BREAK, which damages the result to show that the checks below fail, reuses the last scratch route.
+# held. ECO_ROUTE_BREAK, which damages the result to show that the checks below fail, reuses the last scratch route;
+# so does ECO_ROUTE_REUSE, which splices and checks it again after a failure in the splice alone.
 set routed_nets $touched
 set failures {}
-for {set round 1} {![info exists ::env(ECO_ROUTE_BREAK)]} {incr round} {
+for {set round 1} {![info exists ::env(ECO_ROUTE_BREAK)] && ![info exists ::env(ECO_ROUTE_REUSE)]} {incr round} {
     set file [open $out/$route_stage.nets.txt w]
     puts $file [join [dict keys $routed_nets] "\n"]
     close $file
@@ -342,7 +306,7 @@ for {set round 1} {![info exists ::env(ECO_ROUTE_BREAK)]} {incr round} {
     }
     puts "RESULT $route_stage: round $round leaves markers with held nets, released for the next round: [join $released {, }]"
 }
-if {[info exists ::env(ECO_ROUTE_BREAK)]} {
+if {[info exists ::env(ECO_ROUTE_BREAK)] || [info exists ::env(ECO_ROUTE_REUSE)]} {
     set file [open $out/$route_stage.nets.txt]
     set routed_nets [dict create]
     foreach name [split [string trim [read $file]] "\n"] {

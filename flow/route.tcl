@@ -63,6 +63,8 @@ if {$first == 0} {
         }
         puts "RESULT $stage detailed route: $markers violations kept, the route ending at iteration $last\
             (written as $start ended)"
+        # its markers are the route's, which the hold ECO reads
+        file copy -force $previous $out/$stage.drc.rpt
     } else {
         puts "RESULT $stage detailed route: 0 violations (written as $start ended)"
     }

@@ -4,14 +4,24 @@
 set eco_hold_margin 5
 set eco_hold_setup_reserve 15
 
-# The hold ECO's route. As a continued route (route_eco_iterations {3 4}: one sweep that routes the changed nets and
-# finds the markers, then iterations 3 and 4 where they are), a fresh session's sweep of a layout that ends with
-# markers finds more than 100 of them, and iteration 3 then visits the whole die again. While the route ends with
-# markers (route_end_iteration in the route settings), the hold cells' nets are routed in one incremental iteration 0
-# (route_eco_end_iteration), which checks the other nets and leaves the markers that it finds.
-set route_eco_iterations {}
+# Crossing nets (pins further apart than the crossing span in the place settings) whose extracted slew exceeds
+# eco_crossing_slew at any corner can get the crossing rule in the hold ECO and be routed again, except where their
+# route runs within eco_crossing_edge_margin (um) of the die's top or bottom edge. It stays off here: with 290 ps,
+# 180 nets took the rule, and the router stopped with DRT-0255 on net3847, whose M6 runs along the die's top row.
+# set eco_crossing_slew 290
+set eco_crossing_edge_margin 1.2
 
-# The hold ECO runs when nothing else of the cluster can: its route's sweep visits the whole die (79 minutes on eight
-# threads in the route's second piece), so it takes fourteen of the machine's fifteen cores, a fixed count so that
-# it repeats.
+# The signal nets in the markers that the detailed route ends with (route_end_iteration in the route settings) are
+# routed again in the hold ECO.
+set eco_reroute_marker_nets 1
+
+# The hold ECO's nets are routed in a scratch session with every other net held (flow/eco_route.tcl). As a route of
+# the whole cluster it took an hour an iteration: its first iteration checked every net on the die and left 298
+# markers, 74 of them among the 81 hold cells in channel 5. The scratch session routes only the ECO's nets, so each
+# round can run to iteration 6, with up to two more rounds for held signal nets in the markers.
+set route_eco_end_iteration 6
+set route_eco_release_rounds 2
+
+# The hold ECO runs when nothing else of the cluster can, so it takes fourteen of the machine's fifteen cores, a
+# fixed count so that it repeats.
 set route_threads 14
