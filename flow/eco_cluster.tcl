@@ -4,7 +4,9 @@ set low [[ord::get_db_block] findNet spare_low]
 
 # Add the copy of the maximum iteration count, on the ungated clock leaf and in the chain of the status FIFO's write
 # pointer, beside the spares.
-set names [lmap bit {0 1 2 3 4} {string cat refresh_iterations\[$bit\]_reg}]
+# The names carry the database's escaped brackets, as every register that the netlist brought does: sign-off reads
+# the layout's instance names, and did not match bare brackets to the parasitics' escaped ones.
+set names [lmap bit {0 1 2 3 4} {string cat refresh_iterations\\\[$bit\\\]_reg}]
 set flops [eco_flops $names u_status_fifo.write_ptr[0]_reg ""]
 
 # Load it from a register beat as engine 7 receives it (valid, first word, kind 1), and clear it in that reset.
@@ -15,9 +17,9 @@ set register_kind [eco_gate NOR2x1_ASAP7_75t_R refresh_kind \
 set register_word [eco_gate AO22x1_ASAP7_75t_R refresh_word \
     [list A1 $valid_first A2 $register_kind B1 $low B2 $low]]
 set hold [eco_gate INVx2_ASAP7_75t_R refresh_hold [list A $register_word]]
-# The reset register stands at channel 7, about 165 um west of the new gates: a buffer beside it drives that wire,
-# so that the register's own loads do not see it (unbuffered, its clock-to-output rose from 76 to 192 ps).
-set reset [eco_gate BUFx4f_ASAP7_75t_R refresh_reset [list A [eco_inverted u_channel7.reset_out_n_reg]]]
+# The reset register stands at channel 7, about 165 um west of the new gates, across engine 7: the edit's repeaters
+# (eco_repeat_distance in the settings) drive such wires from beside their drivers.
+set reset [eco_inverted u_channel7.reset_out_n_reg]
 foreach bit {0 1 2 3 4} flop $flops {
     set next [eco_gate AO22x1_ASAP7_75t_R refresh_next_$bit [list A1 $register_word \
         A2 [eco_inverted u_channel7.load_data_out[$bit]_reg] B1 $hold B2 [eco_net_of $flop QN]]]

@@ -222,7 +222,7 @@ proc eco_flops {names anchor_name gate} {
         eco_connect $inst CLK $clock_leaf
         eco_connect $inst SE $enable
         eco_connect $inst SI $scan_input
-        set output [eco_new_net "[string map {. _ [ _ ] _} $name]_qn"]
+        set output [eco_new_net "[string map {\\ {} . _ [ _ ] _} $name]_qn"]
         eco_connect $inst QN $output
         set scan_input $output
         lappend flops $inst

@@ -142,6 +142,71 @@ foreach inst $eco_added {
     }
     incr fill_removed $removed
 }
+
+# Repeaters: where the level's settings ask for them (eco_repeat_distance), the loads of a touched net that lie
+# further than that from its driver move to a new repeater that stands on fill beside the driver, and the
+# repeater's net gets the settings' rule. On the cluster the edit's gates stand beside the status FIFO, about 165 um
+# east of the channel 7 registers that they read, across engine 7, where no cell can stand: unrepeated, those wires
+# reached 653 ps of slew at sign-off's slow corner (limit 320 ps), and the registers' other loads saw them too.
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set repeaters 0
+if {[info exists eco_repeat_distance]} {
+    set repeat_master [[ord::get_db] findMaster $eco_repeat_cell]
+    if {$repeat_master eq "NULL"} {
+        error "ECO: no master $eco_repeat_cell"
+    }
+    if {[$block findNonDefaultRule $eco_repeat_rule] eq "NULL"} {
+        error "ECO: the database has no rule $eco_repeat_rule for the repeaters' nets"
+    }
+    set limit [ord::microns_to_dbu $eco_repeat_distance]
+    set ecocells [concat $eco_added $eco_spares_used]
+    foreach net $eco_touched {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [center [$driver getInst]] x0 y0
+        set driver_new [expr {[lsearch -exact $ecocells [$driver getInst]] >= 0}]
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            # only the wires that the edit makes: a load or a driver of its own cells
+            if {!$driver_new && [lsearch -exact $ecocells [$iterm getInst]] < 0} continue
+            lassign [center [$iterm getInst]] x1 y1
+            if {abs($x1 - $x0) + abs($y1 - $y0) > $limit} {
+                lappend far $iterm
+            }
+        }
+        if {![llength $far]} continue
+        set name repeat_$repeaters
+        incr repeaters
+        set inst [odb::dbInst_create $block $repeat_master eco_${name}_gate]
+        lappend eco_added $inst
+        set output [eco_new_net eco_$name]
+        eco_connect $inst A $net
+        eco_connect $inst Y $output
+        foreach iterm $far {
+            eco_connect [$iterm getInst] [[$iterm getMTerm] getName] $output
+        }
+        $inst setLocation {*}[[$driver getInst] getLocation]
+        set removed -1
+        foreach reach {10 40 160} {
+            set removed [place_in_fill $inst $reach]
+            if {$removed >= 0} break
+        }
+        if {$removed < 0} {
+            error "ECO: no run of fill cells wide enough for [$inst getName]"
+        }
+        incr fill_removed $removed
+        assign_ndr -ndr $eco_repeat_rule -net [$output getName]
+        puts [format "ECO %s: %s beside %s drives %d loads of %s further than %.0f um, on rule %s" $name \
+            $eco_repeat_cell [[$driver getInst] getName] [llength $far] [$net getName] $eco_repeat_distance \
+            $eco_repeat_rule]
+    }
+}
+puts "RESULT eco revision B: $repeaters repeaters"
 global_connect
 check_placement -verbose
 
