@@ -236,16 +236,16 @@ The engine is signed off in both revisions; the cluster is not, in either.
   that its clean-up route took up again. ``make handoff-engine-a`` writes
   the views of the signed-off layout.
 * ``bfd_cluster``, revision A: its final layout exists, with views, and
-  its second whole sign-off run fails (21 checks pass). Timing (setup +8.9
-  ps at SS, hold +5.0 ps at FF, extracted), port-register skew, the scan-out
-  port buffers and the engine's abstract pass. Open: the detailed route was
-  ended with markers left (137 routing-rule violations and 25 shorts in the
-  sign-off check, most in channel 5 among the hold ECO's cells), 24 LVS
-  shorts, 8 DRC markers on one crossing net, slew at the far ends of the
-  wires that cross the engines (93 pins at SS, worst 408.1 ps against 320
-  ps) and 2.41% IR drop on VDD against 1.5%. Views taken from this layout
-  carry those misses; its timing views are written without a driver on
-  the clock pins, as the engine's are.
+  its third whole sign-off run fails (24 checks pass). Timing (setup +8.6
+  ps at SS, hold +4.9 ps at FF, extracted), port-register skew, the scan-out
+  port buffers, the engine's abstract, LVS (0 shorts) and routing shorts
+  pass. Open: 10 routing-rule violations (9 corner spacings, which DRC also
+  reports, where the hold ECO's route met held wires, and one M6 spacing),
+  slew at the far ends of the wires that cross the engines (96 pins at SS,
+  worst 408.1 ps against 320 ps) and 2.41% IR drop on VDD against 1.5%,
+  at the columns of crossing buffers in the channels. Views taken from
+  this layout carry those misses; its timing views are written without a
+  driver on the clock pins, as the engine's are.
 * Revision B: the ECOs edit, place and route both levels within 0.05% of
   their cells, with every untouched net's wiring kept. On the signed-off
   engine, revision B is signed off (setup +11.8 ps at SS, hold +5.1 ps at

@@ -102,4 +102,6 @@ eco-revb                   engine B whole sign-off (2nd), PASS   11.8     0     
 cluster-closure            route piece 2 (iterations 3 and 4)    n/a      n/a      n/a       n/a      52    n/a
 cluster-closure            cluster whole sign-off (2nd), FAIL    8.9      0        5.0       n/a      298   6,637
 eco-revb                   cluster B whole sign-off (1st), FAIL  8.5      0        5.0       n/a      n/a   6,640
+cluster-closure            hold ECO routed alone, 3 rounds       8.6      0        4.9       n/a      0     n/a
+cluster-closure            cluster whole sign-off (3rd), FAIL    8.6      0        4.9       n/a      10    6,637
 ========================== ===================================== ======== ======== ========= ======== ===== ==========

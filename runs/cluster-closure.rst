@@ -247,3 +247,135 @@ through an AND gate whose other inputs the shift holds high, and all nine
 chains trace and shift (7,053, 7,061, 7,053, 7,062, 7,061, 7,053, 7,061,
 7,070 and 332 flops); with chain 3 cut (``--break-chain 3``) it fails, as
 it should.
+
+Hold ECO routed alone, on the ended route
+-----------------------------------------
+
+The second whole run's routing misses came mostly from the hold ECO's
+route: one incremental iteration of the whole cluster (58 minutes on
+fourteen threads) that found 298 markers and repaired none, leaving 74
+violations and most of the 25 shorts among the 81 hold cells in channel 5.
+The hold ECO's nets now go to the scratch route that the revision B ECOs
+use (``flow/eco_route.tcl``): every other net held as fixed metal, rounds
+to iteration 6, and held signal nets that share a marker with a routed net
+released into the next round. The signal nets named in the markers that
+the detailed route ended with (``5_route.drc.rpt``, now kept from the
+second piece when the route ends there) are routed again with them:
+``net4457``, ``net5442``, ``net5682``, ``net5685``, ``net5711``,
+``net5730`` and ``u_data_fifo._298_``. The stage is split in two,
+``5_hold_place`` (cells, placement, incremental global route on the route's
+layers and adjustments) and ``5_hold`` (the scratch route).
+
+.. code-block:: text
+
+   5_hold_place  RESULT hold ECO: 81 hold cells inserted, 0 endpoints still under the margin
+                 RESULT route markers: 7 signal nets in the 52 markers of the detailed route routed again
+                 RESULT hold ECO: 81 cells added, 81 in all, 169 nets to route again        (200 s)
+   5_hold        round 1: 169 nets, 8 router markers; 5 held nets released
+                 round 2: 174 nets, 0 router markers; the spliced layout's check: 11 held nets released
+                 round 3: 185 nets, 0 router markers; the spliced layout's check: 6 held nets in markers
+                 RESULT 5_hold: 185 of 185 routed nets join all their pins
+                 RESULT 5_hold: 37632 held nets compared with the edited database, 0 differ
+   6_timing_func_ss    setup WNS 8.6 ps, hold WNS 23.2 ps
+   6_timing_func_ff    setup WNS 275.1 ps, hold WNS 4.9 ps
+   6_timing_shift_ss   setup WNS 364.3 ps, hold WNS 35.5 ps
+   6_timing_shift_ff   setup WNS 804.9 ps, hold WNS -5.5 ps (the same two input paths as before)
+
+The first make run of ``5_hold`` stopped after its third round with
+``FAIL 5_hold: routed net net5442: the spliced wire differs from the
+scratch route's``: the splice appended the scratch wire's raw codes, whose
+rule numbers belong to the scratch block, and ``net5442`` is on the
+crossing rule. The splice now writes each wire again from its decoded
+steps, finding rules and block vias by name (``flow/eco_wire.tcl``); all
+185 wires of round 3 then decoded identically in both blocks. The stage
+was finished from round 3's scratch route with ``ECO_ROUTE_REUSE=1``,
+which splices and checks the last scratch route again.
+
+Crossing rule by extraction: tried, left off
+--------------------------------------------
+
+The 93 slew misses at SS are all on crossing nets that global route left
+at the kit's width: global route gave the crossing rule (M6 at 0.160 um)
+to 61 nets by its own estimate before repair split the long nets, and the
+repair's new crossing nets (driven by its ``wire*`` buffers, BUFx12f) got
+none. No net on the rule is among the misses. Slew at FF is within 11 ps
+of SS (397.0 against 408.1 ps at ``wire3391/A``), so the wire's
+resistance, not the driver, sets it. The flow's extraction in the hold
+ECO reads the same figure as sign-off there (408.1 ps), and the worst
+nets had 180 over 290 ps.
+
+- First try: the hold ECO gave the rule to those 180 nets and routed
+  them again with the hold nets. The scratch router stopped in iteration 0
+  with ``[ERROR DRT-0255] Maze Route cannot find path of net net3847 in
+  worker of routeBox ( 375060 163590 ) ( 379050 164160 )``. ``net3847``'s
+  global route runs its M6 along the die's top row (y = 163.6 um) with
+  34 um legs up each channel; 103 of the 180 nets run along the top or
+  bottom row so, which is why they are the slowest.
+- Second try, on a copy of the build: the rule only for the 77 nets away
+  from the die's edges (``eco_crossing_edge_margin``). The scratch route's
+  iteration 0 left 230 markers and iteration 1 240, against 8 without the
+  rule, on fourteen threads beside the main run; it was stopped after 25
+  minutes as not converging.
+
+The rule stays off in the ECO (``eco_crossing_slew`` unset). The cause is
+in global route: the crossing rule is given before repair makes the nets
+that cross, and the nets that cross are routed along the die's edges. The
+fix that follows is to give the rule after repair, to the nets that
+repair leaves crossing, and to keep the crossing nets off the top and
+bottom rows; both need a new global and detailed route of the cluster
+(about nine hours on this machine), which this session did not run.
+
+IR drop traced
+--------------
+
+Sign-off's worst VDD drop, 16.9 mV (2.41%), lies at the repair's crossing
+buffers at x = 701.9 um, on the east side of the channel between engines 3
+and 4; the worst point of each channel lies at such a buffer
+column (x = 186.5, 358.3, 530.1, 701.9, 873.8, 1,045.6 um). Each channel
+has one VDD strap on M5 (x = 693.50 um in that channel) and one VSS strap
+(696.20 um), both on its west side, about 8 um from the buffers, which
+reach them only over the M1 and M2 rails: in the grid as read from the
+final database, M6 meets the channel's cells only through those straps. The grid of the first whole run (1.29%) put
+M5 straps on a fixed 5.4 um pitch, two of each net in a 12 um channel.
+The fix is a second strap pair at the channel's east side, kept clear of
+the next engine's pin edge; it changes the grid, so it waits for the new
+route above.
+
+Third whole sign-off run
+------------------------
+
+``signoff run signoff/bfd_cluster.toml -j 10 --out build/signoff/bfd_cluster
+--record`` on the layout of the hold ECO routed alone (6,321 s in its DRC
+check on ten threads, beside revision B's route on five):
+
+.. code-block:: text
+
+   figures: ... setup_slack_ns=0.008582 hold_slack_ns=0.004927 wire_length_um=7.383e+05 power_mw=453.67
+   SIGNOFF FAIL bfd_cluster (not signed off): 24 passed; failed: routing, lvs; open: ir, drc, electrical;
+            not applicable: frozen, antenna, rebuilt, faults, record
+
+============================ ======================================= =======================================
+item                         second whole run                        third whole run
+============================ ======================================= =======================================
+setup, hold                  +8.9 ps SS, +5.0 ps FF                  +8.6 ps SS, +4.9 ps FF
+routing check, rules         137 violations                          10 (8 M3 and 1 M2 corner spacings, 1 M6
+                                                                     spacing at the dispatch span)
+routing check, shorts        25                                      0
+LVS                          24 shorts                               0 shorts
+DRC (windows drawn)          8 markers on ``net5442``                9 corner spacings (M3.S.6 8, M2.S.6 1),
+                                                                     at the routing check's corners
+slew at SS                   93 pins, worst 408.1 ps                 96 pins, worst 408.1 ps
+IR drop, VDD                 2.41%                                   2.41% (traced above)
+============================ ======================================= =======================================
+
+The routing and LVS checks now fail only on their pending shorts rows,
+which are gone from ``signoff/pending``. The nine corner spacings are the
+class that the scratch router does not see against held wires; in the
+engine a clean-up route (``flow/eco_clean.tcl``, a sweep and the router's
+repair where markers are) cleared them, and on the cluster that sweep
+alone takes about an hour. Its third round still named 6 held nets in
+markers; more release rounds are the cheaper next step.
+
+The project's own checks on that layout: ``scripts/scan_shift.py --level
+bfd_cluster`` passes (9 chains, 7,053 to 7,070 flops and 332, 274 s).
+Flat timing was not run again on this layout in this session.

@@ -5,4 +5,6 @@ source flow/settings/bfd_cluster/route.tcl
 # up to two more rounds for held signal nets in the markers.
 set route_eco_end_iteration 6
 set route_eco_release_rounds 2
-set route_threads 3
+# Five threads, so that the route runs beside revision A's sign-off run on the other ten; the result repeats at
+# that count.
+set route_threads 5

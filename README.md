@@ -13,13 +13,13 @@ status word per codeword. The target is ASAP7.
 ![routed cluster](doc/images/bfd_cluster_route.png)
 
 The engine's picture is of its signed-off layout (eleventh whole run); the
-cluster's is of the layout of its second whole run.
+cluster's is of the layout of its third whole run.
 
 The engine is **signed off** in both revisions (SIGNOFF PASS: revision A in
 its eleventh whole run, revision B in its second). The cluster is **not
 signed off** in either revision.
 `signoff/pending` holds every open miss with its figure; the cluster's
-revision A rows come from its second whole run (SIGNOFF FAIL, 21 checks
+revision A rows come from its third whole run (SIGNOFF FAIL, 24 checks
 pass), on a layout whose detailed route was ended with markers left, and
 its revision B rows from that revision's first run (SIGNOFF FAIL, 23 checks
 pass).
@@ -45,14 +45,18 @@ pass).
   markers than that (160 at 70% of the die), and above 100 markers each
   repair iteration visits the whole die for an hour or more, so the route
   now ends with the second piece and keeps its markers
-  (`route_end_iteration 4`). On that layout the second whole sign-off run
-  passes setup (+8.9 ps at SS), hold (+5.0 ps at FF), port-register skew,
-  the scan-out port buffers and the engine's abstract, which the first run
-  failed. Still open: 137 routing-rule violations and 25 shorts (74 of the
-  violations in channel 5, among the hold ECO's cells), 24 LVS shorts (the
-  supplies are no longer joined), 8 DRC markers on one crossing-rule net,
-  slew at the far ends of the crossing wires (93 pins at SS, worst 408.1
-  ps), and 2.41% IR drop on VDD (`runs/cluster-closure.rst`).
+  (`route_end_iteration 4`). The hold ECO's nets and the signal nets of the
+  route's last markers are then routed alone in a scratch session with
+  every other net held (three rounds, 185 nets). The third whole sign-off
+  run passes setup (+8.6 ps at SS), hold (+4.9 ps at FF), port-register
+  skew, the engine's abstract, and now LVS and routing shorts (0, from 24
+  and 25). Still open: 10 routing-rule violations (9 corner spacings where
+  the scratch route meets held wires, which DRC also reports, and one M6
+  spacing), slew at the far ends of the crossing wires (96 pins at SS,
+  worst 408.1 ps: repair makes those nets after global route has given the
+  wider rule, so they run at the kit's width), and 2.41% IR drop on VDD
+  (each channel's one strap pair stands about 8 um from its column of
+  crossing buffers) (`runs/cluster-closure.rst`).
 * Revision B (early stop in every engine, read-refresh status bit at the top)
   is specified, modelled and patched (`eco/`), and its benches pass on both
   levels. Its ECO stages edit and place the routed revision-A databases
@@ -76,7 +80,7 @@ pass).
   which stopped because the sign-off run's timing does not find the five
   new flip-flops by their names in the parasitics (`runs/eco-revb.rst`).
 
-The cluster's last whole run is its second (SIGNOFF FAIL, 21 checks pass,
+The cluster's last whole run is its third (SIGNOFF FAIL, 24 checks pass,
 `runs/cluster-closure.rst`); its first is in `runs/full-pass.rst`.
 
 The RTL is frozen at commit 4d0e08a ("Reset the FIFOs' write sides from the
@@ -95,8 +99,8 @@ Unless a row names a later run, the figures come from the last whole runs.
 | cluster revision B sign-off | SIGNOFF PASS, ECO within 1% of cells | SIGNOFF FAIL, 23 checks pass; setup +8.5 ps at SS, hold +5.0 ps at FF; open: revision A's misses, slew from channel 7 to the spares, ECO routing and DRC markers, parasitics of the new flip-flops, power and IR not run | first `signoff run signoff/bfd_cluster_eco.toml`, `runs/eco-revb.rst` |
 | engine DRC, LVS, IR drop | clean, 1.5% | DRC, LVS and IR pass; 54.43 mW (estimate: typical-only SRAM views) | eleventh whole `signoff run` |
 | cluster clocks | 1.0 ns core, 1.25 ns fabric | extracted final layout: setup +8.9 ps at SS, hold +5.0 ps at FF; flat with the engines, every register clocked: setup +8.9 ps at SS and hold +3.1 ps at FF in both modes | second whole `signoff run`, `scripts/flat_timing.py`, `runs/cluster-closure.rst` |
-| cluster sign-off | SIGNOFF PASS | SIGNOFF FAIL, 21 checks pass; open: routing (137 rule violations and 25 shorts), LVS shorts, DRC, slew at the crossings' far ends, IR drop | second whole `signoff run`, `runs/cluster-closure.rst` |
-| cluster DRC, LVS, IR drop | clean, 1.5% | DRC: 8 markers in two rules on the 487 of 2,431 windows drawn, all on one crossing-rule net; LVS: 24 shorts, supplies apart; IR 2.41% on VDD with each engine at its own run's 54.43 mW (estimate: typical-only SRAM views) | second whole `signoff run`, `runs/cluster-closure.rst` |
+| cluster sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks pass; open: routing (10 rule violations, 0 shorts), DRC, slew at the crossings' far ends, IR drop | third whole `signoff run`, `runs/cluster-closure.rst` |
+| cluster DRC, LVS, IR drop | clean, 1.5% | DRC: 9 corner-spacing markers (M3.S.6 8, M2.S.6 1) on the 487 of 2,431 windows drawn; LVS: 0 shorts; IR 2.41% on VDD with each engine at its own run's 54.43 mW (estimate: typical-only SRAM views) | third whole `signoff run`, `runs/cluster-closure.rst` |
 | throughput, 64 lanes | 13,000 MB/s at a mean of at least 4 iterations | 13,288 MB/s at 4.16 iterations | cluster bench `test=workload` |
 | throughput, revision B | (early stop) | 14,610 MB/s at 4.16 iterations | revision B's cluster bench `test=workload` |
 | engine size | 52,000 cells at most (twice the plan) | 41,207 synthesized (40,703 in the last whole run) | `runs/engine-closure.rst` |
