@@ -378,4 +378,14 @@ markers; more release rounds are the cheaper next step.
 
 The project's own checks on that layout: ``scripts/scan_shift.py --level
 bfd_cluster`` passes (9 chains, 7,053 to 7,070 flops and 332, 274 s).
-Flat timing was not run again on this layout in this session.
+``scripts/flat_timing.py --jobs 2 --threads 4`` (the cluster flat with its
+eight engines, each with its own parasitics) passes in both modes at both
+corners:
+
+.. code-block:: text
+
+   mode  corner  setup WNS  hold WNS  in hold  out hold  untimed  status
+   func  ss            8.6      17.5    142.4      17.5        0  PASS
+   func  ff          275.1       3.0     52.1       6.3        0  PASS
+   shift ss          364.3      17.5    142.4      17.5        0  PASS
+   shift ff          804.9       3.0     52.1       6.3        0  PASS

@@ -98,7 +98,7 @@ Unless a row names a later run, the figures come from the last whole runs.
 | engine revision B sign-off | SIGNOFF PASS, ECO within 1% of cells | SIGNOFF PASS, 29 checks pass; setup +11.8 ps at SS, hold +5.1 ps at FF; 0.0044% of cells changed | second `signoff run signoff/bfd_engine_eco.toml`, `runs/eco-revb.rst` |
 | cluster revision B sign-off | SIGNOFF PASS, ECO within 1% of cells | SIGNOFF FAIL, 23 checks pass; setup +8.5 ps at SS, hold +5.0 ps at FF; open: revision A's misses, slew from channel 7 to the spares, ECO routing and DRC markers, parasitics of the new flip-flops, power and IR not run | first `signoff run signoff/bfd_cluster_eco.toml`, `runs/eco-revb.rst` |
 | engine DRC, LVS, IR drop | clean, 1.5% | DRC, LVS and IR pass; 54.43 mW (estimate: typical-only SRAM views) | eleventh whole `signoff run` |
-| cluster clocks | 1.0 ns core, 1.25 ns fabric | extracted final layout: setup +8.9 ps at SS, hold +5.0 ps at FF; flat with the engines, every register clocked: setup +8.9 ps at SS and hold +3.1 ps at FF in both modes | second whole `signoff run`, `scripts/flat_timing.py`, `runs/cluster-closure.rst` |
+| cluster clocks | 1.0 ns core, 1.25 ns fabric | extracted final layout: setup +8.6 ps at SS, hold +4.9 ps at FF; flat with the engines, every register clocked: setup +8.6 ps at SS and hold +3.0 ps at FF in both modes | third whole `signoff run`, `scripts/flat_timing.py`, `runs/cluster-closure.rst` |
 | cluster sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks pass; open: routing (10 rule violations, 0 shorts), DRC, slew at the crossings' far ends, IR drop | third whole `signoff run`, `runs/cluster-closure.rst` |
 | cluster DRC, LVS, IR drop | clean, 1.5% | DRC: 9 corner-spacing markers (M3.S.6 8, M2.S.6 1) on the 487 of 2,431 windows drawn; LVS: 0 shorts; IR 2.41% on VDD with each engine at its own run's 54.43 mW (estimate: typical-only SRAM views) | third whole `signoff run`, `runs/cluster-closure.rst` |
 | throughput, 64 lanes | 13,000 MB/s at a mean of at least 4 iterations | 13,288 MB/s at 4.16 iterations | cluster bench `test=workload` |
