@@ -249,6 +249,10 @@ The engine is signed off in both revisions; the cluster is not, in either.
 * Revision B: the ECOs edit, place and route both levels within 0.05% of
   their cells, with every untouched net's wiring kept. On the signed-off
   engine, revision B is signed off (setup +11.8 ps at SS, hold +5.1 ps at
-  FF). The cluster's revision B has no final layout on the current build.
+  FF). The cluster's revision B has a final layout on revision A's
+  third-run layout (setup +8.5 ps at SS, hold +0.6 ps at FF, 32 cells
+  added); it has had no whole sign-off run on that layout, and a run
+  without DRC leaves revision A's misses, one short beside the new
+  flip-flops and 2.45% IR drop open.
 * Every power, IR and timing figure that involves the SRAMs rests on their
   typical-only views, with a 10% derate in place of slow and fast views.

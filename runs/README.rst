@@ -104,4 +104,6 @@ cluster-closure            cluster whole sign-off (2nd), FAIL    8.9      0     
 eco-revb                   cluster B whole sign-off (1st), FAIL  8.5      0        5.0       n/a      n/a   6,640
 cluster-closure            hold ECO routed alone, 3 rounds       8.6      0        4.9       n/a      0     n/a
 cluster-closure            cluster whole sign-off (3rd), FAIL    8.6      0        4.9       n/a      10    6,637
+eco-revb                   cluster B, repeaters, route 3 rounds  8.5      0        0.6       n/a      0     n/a
+eco-revb                   cluster B sign-off checks, no DRC     8.5      0        0.6       n/a      13    n/a
 ========================== ===================================== ======== ======== ========= ======== ===== ==========

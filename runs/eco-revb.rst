@@ -509,3 +509,92 @@ SPEF holds those nets with every pin joined, and a plain OpenSTA session
 with the same netlist and SPEF reported none of their drivers as
 unannotated; the difference was not traced. The new flip-flops are named
 ``refresh_iterations[k]_reg`` at the top level.
+
+Cluster revision B on the third run's layout: repeaters and escaped names
+-------------------------------------------------------------------------
+
+Two changes to the cluster's edit, from the first sign-off run's misses:
+
+- The five new flip-flops are named with the escaped brackets that every
+  register brought by the netlist carries in the database
+  (``refresh_iterations\[k\]_reg``, as in
+  ``u_channel7.load_kind_out\[0\]_reg``). The first run's flip-flops,
+  named with bare brackets, were the only instances that the sign-off
+  run's timing did not find under the parasitics' escaped names.
+- Repeaters (``eco_repeat_distance`` in the cluster's revision B settings):
+  the loads of a touched net that lie more than 80 um from its driver, on
+  a wire that the edit makes, move to a BUFx12f beside the driver, whose
+  net gets the crossing rule. The edit's gates stand beside the status
+  FIFO, about 165 um east of the channel 7 registers that they read,
+  across engine 7. The reset buffer of the first edit, which the
+  placement had put at the far end, is replaced by such a repeater.
+
+On the third run's revision-A layout:
+
+.. code-block:: text
+
+   RESULT eco revision B: 17 repeaters
+   RESULT eco revision B: 32 cells added, 15 spares used, 72 nets touched (25 with wires taken off),
+          260 fill cells taken out, -231 instances in all
+   RESULT 7_route: round 1 leaves markers with held nets, released for the next round: net7308,
+          u_data_fifo._773_, net6147, u_data_fifo._4085_, u_data_fifo._4920_, u_status_fifo._400_, u_status_fifo._11_
+   RESULT 7_route: round 2 leaves markers with held nets, released for the next round: u_channel7._137_,
+          u_channel7._457_, net8190
+   RESULT 7_route: round 3 checked over (1208.0 1.2) to (1425.5 163.0) um, 1 held nets in markers with routed
+          nets or their cells
+   RESULT 7_route: 82 of 82 routed nets join all their pins
+   RESULT 7_route: 37779 held nets compared with the edited database, 0 differ
+
+The touched-net route took 7,673 s on five threads, beside revision A's
+sign-off run on ten. Timing of the final layout:
+
+.. code-block:: text
+
+   func ss  setup WNS 8.5 ps, hold WNS 24.0 ps        func ff  setup WNS 274.9 ps, hold WNS 0.6 ps
+   shift ss setup WNS 364.2 ps, hold WNS 35.5 ps      shift ff setup WNS 791.9 ps, hold WNS -5.5 ps (TNS -7.3 ps)
+
+Hold at FF in the functional mode is +0.6 ps, from
+``u_channel7.reset_out_n_reg`` through its repeater to
+``refresh_iterations[1]_reg``: the repeater and the wider wire make the
+reset path faster than it was (+5.0 ps in the first build). It meets
+hold, but inside the 4 to 6 ps that flat timing costs a block's paths.
+The shift-mode miss at FF is revision A's (the same two input paths).
+
+The revision B checks of the project on that layout (``make
+cluster-eco-checks``): grid, clock tree, clock sinks, new flip-flops on a
+leaf and in a chain pass, and the scan shift passes on all nine chains
+(7,053, 7,066, 7,053, 7,062, 7,061, 7,053, 7,069, 7,070 and 332 flops,
+217 s).
+
+A whole sign-off run of this revision did not fit in the session after
+revision A's. A run of the checks that the changes aim at, without DRC
+(``signoff run signoff/bfd_cluster_eco.toml -j 10 --out
+build/signoff/bfd_cluster_eco-part --only
+frozen,goals,parasitics,power,ir,electrical,slack,clocks,routing,lvs,equiv,grid``;
+a run with ``--only`` is no sign-off):
+
+.. code-block:: text
+
+   SIGNOFF FAIL bfd_cluster_eco (not signed off): 5 passed; failed: power, ir, parasitics, goals;
+            open: routing, lvs, electrical; not run: lock, design, bench, coverage, mutants, ...
+
+============================ ======================================= =======================================
+item                         first run                               this run (checks named above)
+============================ ======================================= =======================================
+parasitics                   13 nets unannotated on the new flops    passes (fails only on its pending row)
+power                        stopped (name not found)                passes (fails only on its pending row)
+IR drop, VDD                 stopped                                 2.45% (revision A: 2.41%)
+slew at SS                   136 pins, worst 653.4 ps (spare_7/A)    96 pins, all revision A's crossing pins
+routing check                140 rules, 26 shorts                    13 rules (revision A's 10, two corner
+                                                                     spacings in channel 7, one short)
+LVS                          25 shorts                               1 short (beside the new flip-flops)
+frozen, slack, clocks, equiv passes                                  passes
+goals                        passes                                  not judged: the run measured no bench,
+                                                                     size or cell figures (``--only``)
+============================ ======================================= =======================================
+
+The short between ``net5716`` and the clock net
+``clknet_1_1__leaf_u_status_fifo.entry[2].low_clk`` at (1,383.6, 48.0) um
+stood in the first run too: it lies beside the new flip-flops, where the
+scratch router does not check held metal against new cells. The two new
+corner spacings lie beside the repeaters in channel 7.

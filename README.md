@@ -71,14 +71,19 @@ pass).
   fences. The engine's revision B is signed off (SIGNOFF PASS, 29 checks,
   0.0044% of its cells changed); its first run had failed only the three
   checks that read revision B's synthesis netlist, which the flow had not
-  built (`runs/eco-revb.rst`). The cluster's revision B is built on the cluster's current final layout
-  (16 cells added, all 63 touched nets joined, setup +8.5 ps at SS, hold
-  +5.0 ps at FF; its own checks pass), and its first sign-off run fails
-  (SIGNOFF FAIL, 23 checks pass): revision A's misses, three routing and
-  two DRC markers at the ECO's cells, 136 slew pins at SS on the long wires
-  from channel 7 to the spares (worst 653.4 ps), and power and IR drop,
-  which stopped because the sign-off run's timing does not find the five
-  new flip-flops by their names in the parasitics (`runs/eco-revb.rst`).
+  built (`runs/eco-revb.rst`). The cluster's revision B is built on revision A's third-run layout: 32
+  cells added (17 of them repeaters beside the drivers of the edit's wires
+  across engine 7, on the crossing rule), 15 spares used, all 82 routed nets
+  joined, setup +8.5 ps at SS and hold +0.6 ps at FF; its own checks pass.
+  Its last whole sign-off run is its first, on the earlier layout (SIGNOFF
+  FAIL, 23 checks pass). On the new layout a run of the routing, LVS,
+  parasitics, power, IR, timing and ECO checks, without DRC (no sign-off,
+  being partial), finds the parasitics and power checks passing now that
+  the new flip-flops carry the database's escaped names, and the edit's own
+  slew misses gone (96 pins at SS, all revision A's); open beyond
+  revision A's misses are one short beside the new flip-flops (routing and
+  LVS), two corner spacings beside the repeaters, and 2.45% IR drop
+  (`runs/eco-revb.rst`).
 
 The cluster's last whole run is its third (SIGNOFF FAIL, 24 checks pass,
 `runs/cluster-closure.rst`); its first is in `runs/full-pass.rst`.
@@ -96,7 +101,7 @@ Unless a row names a later run, the figures come from the last whole runs.
 | engine clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 ns | setup +50.4 ps at SS, hold +5.2 ps at FF, extracted | eleventh whole `signoff run`, `runs/engine-closure.rst` |
 | engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, 6 not applicable | eleventh whole `signoff run`, `runs/engine-closure.rst` |
 | engine revision B sign-off | SIGNOFF PASS, ECO within 1% of cells | SIGNOFF PASS, 29 checks pass; setup +11.8 ps at SS, hold +5.1 ps at FF; 0.0044% of cells changed | second `signoff run signoff/bfd_engine_eco.toml`, `runs/eco-revb.rst` |
-| cluster revision B sign-off | SIGNOFF PASS, ECO within 1% of cells | SIGNOFF FAIL, 23 checks pass; setup +8.5 ps at SS, hold +5.0 ps at FF; open: revision A's misses, slew from channel 7 to the spares, ECO routing and DRC markers, parasitics of the new flip-flops, power and IR not run | first `signoff run signoff/bfd_cluster_eco.toml`, `runs/eco-revb.rst` |
+| cluster revision B sign-off | SIGNOFF PASS, ECO within 1% of cells | last whole run (first, earlier layout): SIGNOFF FAIL, 23 checks pass. On revision A's third-run layout, checks without DRC: setup +8.5 ps at SS, hold +0.6 ps at FF, 32 cells added; parasitics and power pass; open: revision A's misses, one short beside the new flip-flops, two corner spacings, IR 2.45% | first `signoff run signoff/bfd_cluster_eco.toml`; `--only` run of this session; `runs/eco-revb.rst` |
 | engine DRC, LVS, IR drop | clean, 1.5% | DRC, LVS and IR pass; 54.43 mW (estimate: typical-only SRAM views) | eleventh whole `signoff run` |
 | cluster clocks | 1.0 ns core, 1.25 ns fabric | extracted final layout: setup +8.6 ps at SS, hold +4.9 ps at FF; flat with the engines, every register clocked: setup +8.6 ps at SS and hold +3.0 ps at FF in both modes | third whole `signoff run`, `scripts/flat_timing.py`, `runs/cluster-closure.rst` |
 | cluster sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks pass; open: routing (10 rule violations, 0 shorts), DRC, slew at the crossings' far ends, IR drop | third whole `signoff run`, `runs/cluster-closure.rst` |
