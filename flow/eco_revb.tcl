@@ -130,17 +130,20 @@ proc place_in_fill {inst reach} {
     return [llength $taken]
 }
 
+# Place a cell on fill within a widening reach of its target, and count the fill cells taken out.
 set fill_removed 0
-foreach inst $eco_added {
-    set removed -1
+proc place_near_target {inst} {
     foreach reach {10 40 160} {
         set removed [place_in_fill $inst $reach]
-        if {$removed >= 0} break
+        if {$removed >= 0} {
+            incr ::fill_removed $removed
+            return
+        }
     }
-    if {$removed < 0} {
-        error "ECO: no run of fill cells wide enough for [$inst getName]"
-    }
-    incr fill_removed $removed
+    error "ECO: no run of fill cells wide enough for [$inst getName]"
+}
+foreach inst $eco_added {
+    place_near_target $inst
 }
 
 # Repeaters: where the level's settings ask for them (eco_repeat_distance), the loads of a touched net that lie
@@ -191,15 +194,7 @@ if {[info exists eco_repeat_distance]} {
             eco_connect [$iterm getInst] [[$iterm getMTerm] getName] $output
         }
         $inst setLocation {*}[[$driver getInst] getLocation]
-        set removed -1
-        foreach reach {10 40 160} {
-            set removed [place_in_fill $inst $reach]
-            if {$removed >= 0} break
-        }
-        if {$removed < 0} {
-            error "ECO: no run of fill cells wide enough for [$inst getName]"
-        }
-        incr fill_removed $removed
+        place_near_target $inst
         assign_ndr -ndr $eco_repeat_rule -net [$output getName]
         puts [format "ECO %s: %s beside %s drives %d loads of %s further than %.0f um, on rule %s" $name \
             $eco_repeat_cell [[$driver getInst] getName] [llength $far] [$net getName] $eco_repeat_distance \
