@@ -598,3 +598,7 @@ The short between ``net5716`` and the clock net
 stood in the first run too: it lies beside the new flip-flops, where the
 scratch router does not check held metal against new cells. The two new
 corner spacings lie beside the repeaters in channel 7.
+
+``make handoff-cluster-a handoff-cluster-b`` then wrote both revisions'
+hand-off views from these layouts (9 files each, each Liberty corner in a
+session of its own).
