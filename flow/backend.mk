@@ -143,6 +143,18 @@ $(eval $(call stage,bfd_cluster,5_grt,5_grt.odb,\
     flow/settings/bfd_cluster/cts.tcl flow/settings/bfd_cluster/route.tcl $(EARLY_VIEWS) \
     $(call CORNERS_OPEN,bfd_cluster),\
     $(BACKEND_OPENROAD) flow/global_route.tcl))
+# Reports that judge the grid and the crossing routes at global route, before the detailed route: a static drop
+# estimate (flow/ir_estimate.tcl) and where the crossing nets' drivers stand and how far their routes leave their
+# pins (flow/crossing_report.tcl)
+.PHONY: cluster-grt-reports
+cluster-grt-reports: $(CLUSTER)/5_grt.ir.rpt $(CLUSTER)/5_grt.crossings.rpt
+$(eval $(call stage,bfd_cluster,5_grt_ir,5_grt.ir.rpt,\
+    $(CLUSTER)/5_grt.odb flow/ir_estimate.tcl flow/settings/bfd_cluster/ir.tcl $(EARLY_VIEWS) $(call OPEN,bfd_cluster),\
+    IR_DATABASE=5_grt.odb $$(OPENROAD) flow/ir_estimate.tcl))
+$(eval $(call stage,bfd_cluster,5_grt_crossings,5_grt.crossings.rpt,\
+    $(CLUSTER)/5_grt.odb flow/crossing_report.tcl flow/settings/bfd_cluster/place.tcl $(EARLY_VIEWS) \
+    $(call OPEN,bfd_cluster),\
+    CROSSING_DATABASE=5_grt.odb $$(OPENROAD) flow/crossing_report.tcl))
 # The cluster's detailed route runs in the pieces that its route settings give, each writing its database, so that
 # make resumes from the last piece written.
 CLUSTER_ROUTE_INPUTS = flow/route.tcl flow/droute.tcl flow/settings/bfd_cluster/design.tcl flow/settings/bfd_cluster/route.tcl

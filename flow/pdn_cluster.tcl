@@ -55,7 +55,7 @@ add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset $m
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset \
     -spacing [expr {$m7_pitch / 2 - $m7_width}] -extend_to_boundary
 
-# Put M5 strap pairs in each span between the engines and at both ends, from the span's side without pins. Every
+# Put M5 strap pairs in each span between the engines and at both ends. Every
 # rail under a strap gets a via stack with landing pads on M3 and M4, which must stay out of the engines' port
 # wires, so no strap comes nearer a pin edge than the clearance.
 set core [$block getCoreArea]
@@ -68,15 +68,32 @@ for {set k 0} {$k <= [llength $engines]} {incr k} {
     set east_pins [expr {$k < [llength $engines] && [lindex $pin_edges $k 1] eq "west"}]
     set low [expr {$x0 + ($west_pins ? $strap_pin_clearance : $strap_edge_gap)}]
     set high [expr {$x1 - ($east_pins ? $strap_pin_clearance : $strap_edge_gap)}]
-    set pairs [expr {int(floor(($high - $low - $half_pitch - $strap_width) / $strap_pitch + 1e-9)) + 1}]
-    if {$pairs < 1} {
-        error [format "span from %.3f to %.3f um has no room for a strap pair" $x0 $x1]
+    if {$k > 0 && $k < [llength $engines]} {
+        # A channel between two engines gets its own pairs, packed from the side with pins: VDD nearest that side,
+        # where the crossing drivers and the clock spine's cells stand, and the last pair as far from it as the
+        # span allows.
+        set pitch $channel_strap_pitch
+        set spacing $channel_strap_spacing
+        set pairs $channel_strap_pairs
+        set span [expr {($pairs - 1) * $pitch + $spacing + 2 * $strap_width}]
+        if {$span > $high - $low + 1e-9} {
+            error [format "channel from %.3f to %.3f um has no room for %d strap pairs" $x0 $x1 $pairs]
+        }
+        set start [expr {$west_pins ? $low : $high - $span}]
+        set first [expr {$west_pins ? "POWER" : "GROUND"}]
+    } else {
+        set pitch $strap_pitch
+        set spacing [expr {$half_pitch - $strap_width}]
+        set pairs [expr {int(floor(($high - $low - $half_pitch - $strap_width) / $strap_pitch + 1e-9)) + 1}]
+        if {$pairs < 1} {
+            error [format "span from %.3f to %.3f um has no room for a strap pair" $x0 $x1]
+        }
+        set start [expr {$west_pins ? $high - ($pairs - 1) * $strap_pitch - $half_pitch - $strap_width : $low}]
+        set first POWER
     }
-    set start [expr {$west_pins ? $high - ($pairs - 1) * $strap_pitch - $half_pitch - $strap_width : $low}]
-    add_pdn_stripe -grid core -layer M5 -width $strap_width -pitch $strap_pitch \
-        -spacing [expr {$half_pitch - $strap_width}] -offset [expr {$start - $core_west}] \
-        -number_of_straps $pairs -starts_with POWER
-    puts [format "GRID span %.3f to %.3f um: %d strap pairs from x = %.3f um" $x0 $x1 $pairs $start]
+    add_pdn_stripe -grid core -layer M5 -width $strap_width -pitch $pitch -spacing $spacing \
+        -offset [expr {$start - $core_west}] -number_of_straps $pairs -starts_with $first
+    puts [format "GRID span %.3f to %.3f um: %d strap pairs from x = %.3f um, %s first" $x0 $x1 $pairs $start $first]
 }
 
 # connect the layers

@@ -389,3 +389,76 @@ corners:
    func  ff          275.1       3.0     52.1       6.3        0  PASS
    shift ss          364.3      17.5    142.4      17.5        0  PASS
    shift ff          804.9       3.0     52.1       6.3        0  PASS
+
+Fourth layout: a second strap pair in each channel, a wider keep-out
+--------------------------------------------------------------------
+
+What the third run's misses came from, read on its final database and its
+global route (``flow/crossing_report.tcl``, ``flow/ir_estimate.tcl``, and
+the router's wires of the slowest nets):
+
+- The 96 slew pins lie on nets that cross one engine from the east side of
+  one channel to the west side of the next, driven by repair's wire
+  buffers (BUFx12f). Their wires are not long by their pins (162 um, pins
+  at the same height), but the route leaves the pins: ``net3382``
+  (408.1 ps) climbs from its driver at (530.6, 130.4) um on M3 to 162.5 um,
+  crosses on M6 along the top margin at 163.7 um, and comes down M3 again
+  to 130.4 um, about 60 um of M3. Of the 2,507 crossing nets, 2,401 were
+  driven from within 4 um of the next engine's pin edge, where its port
+  wires leave their M4 pins, and 1,161 global routes (1,140 routed wires)
+  reached more than 10 um above or below their pins. Over the middle of
+  engine 3, M6 carried at most 19 wires in any 5 um of height: the
+  crossing layer itself is not full.
+- The channels' cells took 25% of their fences, two thirds of that area in
+  the fences' east 6 um, next to the pin edges.
+- The worst drop (2.41%) lies in one row of channel 4 at y = 126.6 um,
+  from x = 696.8 to 704.4 um: a clock spine buffer, clock delay cells,
+  flip-flops and two crossing drivers, about 8 um east of the channel's
+  only VDD strap. The engines themselves read 1.29% in sign-off.
+
+Changes, all before the detailed route: each channel between two engines
+gets two strap pairs on M5 (VSS and VDD 1.35 um apart, pairs 4.05 um apart,
+VDD nearest the pins and 4.1 um from the pin edge); the strip kept clear of
+cells in front of each pin edge goes from 2 to 6 um; and M6 is blocked in
+the margins above and below the engines, as M2 to M5 already were. The
+flow ran from the floorplan to global route in a separate build folder, so
+that the third layout's build stays as it was signed.
+
+========================================= ==================== ====================
+figure                                    third layout         fourth layout
+========================================= ==================== ====================
+global placement routing overflow         183.4                148.4
+placement, setup WNS at SS                +8.2 ps              +11.7 ps
+clock tree, setup / hold WNS              +21.8 / +5.8 ps      -2.2 / +7.4 ps
+global route after repair, SS setup       -1.2 ps              +0.9 ps
+global route after repair, FF hold        +7.6 ps              +9.4 ps
+cells added in global-route repair        685                  966
+crossing nets over 256 ps at global       20 (worst 325.7 ps)  7 (worst 357.6 ps)
+route, after repair
+crossing drivers within 4 um of a pin     2,401                0
+edge
+crossing routes more than 10 um beyond    1,161 (worst         461 (worst 47.1 um)
+their pins                                48.7 um)
+drop estimate, VDD, worst cell            8.34 mV (wire2798,   2.88 mV (channel 1's
+                                          channel 4)           load clock buffer)
+drop estimate, VDD, worst engine          9.00 mV (1.29%)      9.00 mV (1.29%)
+========================================= ==================== ====================
+
+The clock tree's -2.2 ps is the reset's max-delay path from
+``fabric_rst_n`` to ``out_tvalid`` across the whole strip; global route's
+repair met it. The drop estimate gives each engine the 54.4 mW of its own
+sign-off run (typical-only SRAM views: an estimate) and each cell the
+tool's default activity, so it compares grids and does not repeat
+sign-off's figure for cells: on the third layout it finds sign-off's worst
+cell and sign-off's worst engine figure (1.29% at ``u_engine6``), but
+8.34 mV where sign-off, with the workload's activity, reads 16.9 mV. On the
+fourth layout the channel cells' drop falls to about a third, below the
+engines', which the new straps do not change.
+
+The crossing routes still leave their pins in 461 cases. In the global
+route the crossing nets' detours now run down or up the channel on M3 and
+M5 to M6 rows 20 to 45 um away; no layer is over capacity anywhere in the
+channels or over the engines (M6 30% used, no overflow after the first
+route's nine extra rounds), so capacity does not explain them. The wider
+rule before repair went to 84 nets. Whether the detailed route keeps the
+slow ends under the limit is read after it.

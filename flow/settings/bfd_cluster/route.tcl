@@ -15,9 +15,10 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 set slew_margin 20
 set cap_margin 20
 set repair_rounds 1
-# Eight threads, so that the engine's stages and sign-off run can go on beside the cluster's route. The result
-# repeats at that count.
-set route_threads 8
+# Twelve threads, leaving three for the engine's sign-off run or the project's own checks beside the cluster's
+# route. The result repeats at that count. (The first piece took 3 h 49 min on eight threads, its iterations using
+# all eight.)
+set route_threads 12
 # Detailed routing on twelve threads did not converge at the cluster: after 18 iterations and four and a half hours
 # 261 violations stood, on M2 to M4 and their cuts. The router now runs in pieces that each write their database
 # (see flow/route.tcl): iterations 0 to 2 (about four hours on eight threads), then two more, then as many as it

@@ -56,7 +56,14 @@ pass).
   worst 408.1 ps: repair makes those nets after global route has given the
   wider rule, so they run at the kit's width), and 2.41% IR drop on VDD
   (each channel's one strap pair stands about 8 um from its column of
-  crossing buffers) (`runs/cluster-closure.rst`).
+  crossing buffers) (`runs/cluster-closure.rst`). A fourth layout is under
+  way from the floorplan: two strap pairs in each channel, a 6 um strip
+  clear of cells in front of each engine's pin edge (2,401 crossing nets
+  had been driven from within 4 um of it), and M6 blocked in the margins.
+  At global route its drop estimate for the channels' cells is a third of
+  the third layout's, no crossing net is driven from beside a pin edge, and
+  461 crossing routes (from 1,161) still leave their pins by more than
+  10 um; `make cluster-grt-reports` writes both figures.
 * Revision B (early stop in every engine, read-refresh status bit at the top)
   is specified, modelled and patched (`eco/`), and its benches pass on both
   levels. Its ECO stages edit and place the routed revision-A databases
