@@ -134,7 +134,8 @@ cluster-views: $(CLUSTER)/bfd_cluster_ss.lib $(CLUSTER)/bfd_cluster_ff.lib $(CLU
 cluster-backend: cluster-timing cluster-views doc/images/bfd_cluster_route.png
 
 $(eval $(call stage,bfd_cluster,4_cts,4_cts.odb,\
-    $(CLUSTER)/3_place.odb flow/cts_cluster.tcl flow/clock.tcl flow/fences.tcl flow/settings/bfd_cluster/floorplan.tcl \
+    $(CLUSTER)/3_place.odb flow/cts_cluster.tcl flow/crossing_lanes.tcl flow/clock.tcl flow/fences.tcl \
+    flow/settings/bfd_cluster/floorplan.tcl \
     flow/settings/bfd_cluster/place.tcl flow/settings/bfd_cluster/cts.tcl $(EARLY_VIEWS) \
     $(call CORNERS_OPEN,bfd_cluster),\
     $(BACKEND_OPENROAD) flow/cts_cluster.tcl))

@@ -14,6 +14,13 @@ set_dont_use $place_dont_use
 set_wire_rc -clock {*}$clock_wire_rc
 set cells_before [llength [$block getInsts]]
 
+# Spread the repeater chains that cross the engines over the strip's height (flow/crossing_lanes.tcl), and legalize
+# them in their fences before the trees are built.
+source flow/crossing_lanes.tcl
+place_crossing_lanes
+detailed_placement
+check_placement -verbose
+
 # Read the engine's clock latency from its slow-corner view: the mean of its shortest and longest clock tree paths.
 proc clock_tree_path {file type} {
     set handle [open $file]

@@ -455,10 +455,53 @@ cell and sign-off's worst engine figure (1.29% at ``u_engine6``), but
 fourth layout the channel cells' drop falls to about a third, below the
 engines', which the new straps do not change.
 
-The crossing routes still leave their pins in 461 cases. In the global
-route the crossing nets' detours now run down or up the channel on M3 and
-M5 to M6 rows 20 to 45 um away; no layer is over capacity anywhere in the
-channels or over the engines (M6 30% used, no overflow after the first
-route's nine extra rounds), so capacity does not explain them. The wider
-rule before repair went to 84 nets. Whether the detailed route keeps the
-slow ends under the limit is read after it.
+The crossing routes still left their pins in 461 cases, running down or
+up the channel on M3 and M5 to M6 rows 20 to 45 um away, although the
+final route is under capacity everywhere (M6 30% used). They come from the
+first route's overflow: run alone on the clock tree database with no
+overflow rounds (``global_route -congestion_iterations 0``), the router
+reports 5,054 routing cells over capacity, all of them horizontal and over
+the engines in the pin band, at a capacity of 4 (2,522 cells) or 0
+(2,530, under the M6 straps) against a demand of 5 or 1. Over an engine M6
+is the only horizontal layer, and placement leaves each chain of repeaters
+at its source's height, so about 300 crossing nets an engine share the
+60 um pin band with the engine's own port wires. The overflow rounds then
+push nets out of the band, up or down the channels.
+
+Crossing lanes
+~~~~~~~~~~~~~~
+
+``flow/crossing_lanes.tcl``, run by the cluster's clock-tree stage before
+the trees, gives each chain of repeaters on crossing nets a lane of its
+own: the 2,461 chains (4,910 repeaters, port buffers left beside their
+ports) keep their order from south to north and are spaced evenly from 6 to
+158 um, and each repeater moves to its chain's lane in its own column (a
+mean move of 19 um), then is legalized in its fence. Only a chain's first
+and last nets run up or down, each driven by a repeater. Run from the same
+placement:
+
+========================================= ==================== ====================
+figure                                    fourth layout        with crossing lanes
+========================================= ==================== ====================
+clock tree, setup / hold WNS              -2.2 / +7.4 ps       -71.3 / +7.8 ps
+crossing nets over 256 ps at global       84 (worst 333.5 ps)  0 (worst 249.4 ps)
+route, before repair
+crossing nets given the wider rule        84                   0
+global route after repair, SS setup       +0.9 ps              +2.9 ps
+global route after repair, FF hold        +9.4 ps              +6.1 ps
+cells added in global-route repair        966                  832
+crossing nets over 256 ps at global       7 (worst 357.6 ps)   1 (worst 258.6 ps)
+route, after repair
+crossing routes more than 10 um beyond    461 (worst 47.1 um)  31 (worst 14.4 um)
+their pins
+drop estimate, VDD, worst cell            2.88 mV              3.72 mV (an output
+                                                               buffer at the east
+                                                               edge)
+global route stage time                   908 s                385 s
+========================================= ==================== ====================
+
+The clock tree's -71.3 ps is the reset's max-delay path across the strip
+(``core_rst_n`` through twelve repeaters to ``out_tvalid``), which the
+lanes lengthen by the legs at its ends; global route's repair met it. The
+detailed route of this fourth layout was started from this database; the
+route without lanes was stopped in its first iteration.

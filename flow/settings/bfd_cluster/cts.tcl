@@ -4,6 +4,9 @@
 # with no M6 held back they took 66 to 70 ps (one 123 ps), as the M7 estimate gives (67 ps). The tree is
 # estimated with M7's resistance and capacitance.
 set clock_wire_layer M6
+# Lanes of the repeater chains that cross the engines, from south to north, in um (flow/crossing_lanes.tcl): the
+# core less 4 um at each end.
+set crossing_lanes {6.0 158.0}
 set clock_wire_rc {-layer M7}
 set spine_buffer BUFx16f_ASAP7_75t_L
 # The return spine starts this many hops east of the pin, in the middle of the strip.

@@ -61,9 +61,15 @@ pass).
   clear of cells in front of each engine's pin edge (2,401 crossing nets
   had been driven from within 4 um of it), and M6 blocked in the margins.
   At global route its drop estimate for the channels' cells is a third of
-  the third layout's, no crossing net is driven from beside a pin edge, and
-  461 crossing routes (from 1,161) still leave their pins by more than
-  10 um; `make cluster-grt-reports` writes both figures.
+  the third layout's and no crossing net is driven from beside a pin edge.
+  The crossing routes left their pins because the engines' pin band
+  overflowed M6, the only horizontal layer over an engine; each chain of
+  crossing repeaters now gets a lane of its own over the strip's height
+  (`flow/crossing_lanes.tcl`), and at global route 31 crossing routes
+  leave their pins by more than 10 um (from 1,161) and one crossing net
+  estimates over 256 ps (worst 258.6 ps, against 408.1 ps extracted on the
+  third layout). `make cluster-grt-reports` writes these figures. Its
+  detailed route is running.
 * Revision B (early stop in every engine, read-refresh status bit at the top)
   is specified, modelled and patched (`eco/`), and its benches pass on both
   levels. Its ECO stages edit and place the routed revision-A databases
