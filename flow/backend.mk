@@ -186,10 +186,15 @@ $(eval $(call stage,bfd_cluster,5_hold,5_hold.odb,\
     flow/settings/bfd_cluster/design.tcl flow/settings/bfd_cluster/route.tcl flow/settings/bfd_cluster/eco.tcl,\
     BLOCK_VIEW=final ECO_ROUTE_INPUT=5_hold.placed ECO_ROUTE_STAGE=5_hold ECO_ROUTE_SETTINGS=flow/settings/bfd_cluster/eco.tcl \
     $(BACKEND_OPENROAD) flow/eco_route.tcl))
+# The spliced database routed on where markers are, with every net as the router sees it (flow/eco_clean.tcl)
+$(eval $(call stage,bfd_cluster,5_clean,5_clean.odb,\
+    $(CLUSTER)/5_hold.odb flow/eco_clean.tcl flow/droute.tcl $(CLUSTER_VIEWS) \
+    flow/settings/bfd_cluster/design.tcl flow/settings/bfd_cluster/route.tcl flow/settings/bfd_cluster/eco.tcl,\
+    BLOCK_VIEW=final ECO_CLEAN_INPUT=5_hold ECO_CLEAN_STAGE=5_clean $(BACKEND_OPENROAD) flow/eco_clean.tcl))
 $(eval $(call stage,bfd_cluster,6_final,6_final.gds,\
-    $(CLUSTER)/5_hold.odb $(ENGINE)/6_final.gds $(ENGINE)/bfd_engine.lef flow/finish.tcl \
+    $(CLUSTER)/5_clean.odb $(ENGINE)/6_final.gds $(ENGINE)/bfd_engine.lef flow/finish.tcl \
     flow/settings/bfd_cluster/design.tcl flow/settings/bfd_cluster/route.tcl,\
-    BLOCK_VIEW=final FINISH_DATABASE=5_hold.odb $(BACKEND_OPENROAD) flow/finish.tcl))
+    BLOCK_VIEW=final FINISH_DATABASE=5_clean.odb $(BACKEND_OPENROAD) flow/finish.tcl))
 $(CLUSTER)/6_final.odb $(CLUSTER)/6_final.def $(CLUSTER)/6_final.v: $(CLUSTER)/6_final.gds ;
 $(eval $(call stage,bfd_cluster,6_spef,6_final.spef,\
     $(CLUSTER)/6_final.odb flow/extract.tcl flow/settings/bfd_cluster/design.tcl,\

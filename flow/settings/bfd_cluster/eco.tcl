@@ -25,3 +25,13 @@ set route_eco_release_rounds 2
 # The hold ECO runs when nothing else of the cluster can, so it takes fourteen of the machine's fifteen cores, a
 # fixed count so that it repeats.
 set route_threads 14
+
+# The scratch router does not apply corner spacing against held wires: the third layout's sign-off found 9 such
+# markers (M3 and M2) where the hold ECO's nets met held wires. The spliced database is routed on in a stage of its
+# own (flow/eco_clean.tcl), as the engine's is: a sweep for the markers (79 minutes on eight threads on an earlier
+# cluster layout), then the router's iterations 3 to 8 where they are. No net is known to need its wires taken off
+# first.
+set route_eco_clean_iterations {3 8}
+set route_eco_clean_nets {}
+set route_eco_clean_attempts 3
+set route_eco_clean_threads 14
