@@ -360,9 +360,18 @@ router over 4,500 markers there, most in the data FIFO's read multiplexers.
 At 45 um they fill 36%. The dispatch places 1,003 um2 in its 15 um. A
 channel's stages synthesize to about 170 um2 (1,340 cells), so its width
 serves the wiring: the 335 signal pins of each engine leave its west edge on
-M4 and climb to M6 inside the channel. No cell stands within 2.052 um of an
-engine's pin edge (2 um rounded up to the site), and no supply strap within
-4 um.
+M4 and climb to M6 inside the channel. No cell stands within 6.048 um of an
+engine's pin edge (6 um rounded up to the site), and no supply strap within
+4 um. At global route of the fourth cluster layout (cluster closure run record)
+the channels' cells fill 38 to 42% of the 5.94 um left to them.
+
+Over an engine M6 is the only horizontal layer. The nets that cross an
+engine are driven and received by repeaters in the channels, placed in
+chains, one chain for each net that crosses more than one engine. Each
+chain has a lane of its own: the chains keep their order from south to
+north and are spaced evenly from 6 um to 158 um, so that the crossings do
+not crowd the 60 um band of the engines' pins, where the global router
+has about four M6 tracks in each routing cell (``flow/crossing_lanes.tcl``).
 
 Power grid
 ~~~~~~~~~~
@@ -374,9 +383,10 @@ engine       M1, M2             rails on every row
 engine       M5                 0.12 um, VDD and VSS 2.7 um apart, pitch 5.4 um; the engine's
                                 supply pins
 cluster      M1, M2             rails on every row
-cluster      M5                 0.12 um pairs at a 5.4 um pitch in each span: 2 in the dispatch
-                                span, 1 in each channel, 8 in the collector's span, kept 4 um
-                                from each pin edge and 1 um from the other edge
+cluster      M5                 0.12 um pairs: at a 5.4 um pitch, VDD first, 2 in the dispatch
+                                span and 8 in the collector's span; 2 in each channel, VSS and
+                                VDD 1.35 um apart and the pairs 4.05 um apart, VDD nearest the
+                                pins; kept 4 um from each pin edge and 1 um from the other edge
 cluster      M6                 0.288 um at a 5.4 um pitch along the whole strip, joined to the
                                 engines' M5 straps
 cluster      M7                 0.544 um at a 10.8 um pitch; the cluster's supply pins
