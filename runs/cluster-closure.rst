@@ -505,3 +505,36 @@ The clock tree's -71.3 ps is the reset's max-delay path across the strip
 lanes lengthen by the legs at its ends; global route's repair met it. The
 detailed route of this fourth layout was started from this database; the
 route without lanes was stopped in its first iteration.
+
+Fourth layout, detailed route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first piece (iterations 0 to 2) on twelve threads, from the global
+route with crossing lanes:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 11899.     (iteration 0, 44 min 28 s)
+   [INFO DRT-0199]   Number of violations = 1960.      (iteration 1, 54 min 7 s)
+   [INFO DRT-0199]   Number of violations = 1272.      (iteration 2, 15 min 57 s)
+   RESULT 5_route.part1 detailed route: database kept with 1272 violations
+   == bfd_cluster 5_route1 done in 7041 s
+
+========================================= ==================== ====================
+figure                                    third layout         fourth layout
+========================================= ==================== ====================
+first piece, markers after iterations     12,551 / 2,055 /     11,899 / 1,960 /
+0, 1, 2                                   1,297                1,272
+first piece, time                         14,021 s (8          7,041 s (12 threads)
+                                          threads)
+markers after iteration 2 in the          1,143                1,121
+collector's span
+markers after iteration 2 in the          154                  151
+channels, dispatch span and engine 7
+========================================= ==================== ====================
+
+The channels, with twice the straps and the repeaters on their lanes, end
+the piece with 10 to 36 markers each; the collector's span still holds
+nearly nine in ten (Metal spacing, end-of-line keep-out and shorts on M2
+and M3), as in every route of the cluster so far. The second piece
+(iterations 3 and 4) started from this database.
