@@ -533,6 +533,21 @@ markers after iteration 2 in the          154                  151
 channels, dispatch span and engine 7
 ========================================= ==================== ====================
 
+The pictures show engine 3 and the channels on either side with only the
+signal wires on M5 (red) and M6 (blue), drawn by ``flow/crossing_image.tcl``
+(``LEVEL=bfd_cluster IMAGE_DATABASE=... IMAGE_FILE=... openroad -exit
+flow/crossing_image.tcl``): first the third layout's final database, built
+by the flow of commit 5d5c96c, whose crossings crowd the upper three
+quarters and the top margin, then this piece's database, whose lanes fill
+the height and leave the margins (blocked on M6) empty, with the lanes' legs
+on M5 in the channels.
+
+.. image:: images/cluster-crossings-third.png
+   :width: 48%
+
+.. image:: images/cluster-crossings-fourth.png
+   :width: 48%
+
 The channels, with twice the straps and the repeaters on their lanes, end
 the piece with 10 to 36 markers each; the collector's span still holds
 nearly nine in ten (Metal spacing, end-of-line keep-out and shorts on M2
