@@ -108,4 +108,6 @@ eco-revb                   cluster B, repeaters, route 3 rounds  8.5      0     
 eco-revb                   cluster B sign-off checks, no DRC     8.5      0        0.6       n/a      13    n/a
 cluster-closure            global route, channel grid, keep-out  0.9      0        9.4       0        n/a   n/a
 cluster-closure            global route, crossing lanes          2.9      0        6.1       0        n/a   n/a
+cluster-closure            detailed route piece 1, lanes         n/a      n/a      n/a       0        1,272 n/a
+cluster-closure            route piece 2, sweep for markers      n/a      n/a      n/a       n/a      1,244 n/a
 ========================== ===================================== ======== ======== ========= ======== ===== ==========

@@ -552,4 +552,15 @@ The channels, with twice the straps and the repeaters on their lanes, end
 the piece with 10 to 36 markers each; the collector's span still holds
 nearly nine in ten (Metal spacing, end-of-line keep-out and shorts on M2
 and M3), as in every route of the cluster so far. The second piece
-(iterations 3 and 4) started from this database.
+(iterations 3 and 4) started from this database; its first sweep, in a
+fresh router session, took about 50 minutes:
+
+.. code-block:: text
+
+   RESULT 5_route.part2 sweep of the routed nets: 1244 violations
+
+With more than 100 markers the router's repair iteration visits every
+tile of the die (3 h 12 min on eight threads in the third layout's
+iteration 3), so the collector's span sets the route's time. The second
+piece, the hold ECO, the clean-up route and sign-off of this layout were
+not run in this session.

@@ -69,7 +69,11 @@ pass).
   leave their pins by more than 10 um (from 1,161) and one crossing net
   estimates over 256 ps (worst 258.6 ps, against 408.1 ps extracted on the
   third layout). `make cluster-grt-reports` writes these figures. Its
-  detailed route is running.
+  first route piece (iterations 0 to 2) ended with 1,272 router markers in
+  7,041 s on twelve threads (1,297 in 14,021 s on eight before), 1,121 of
+  them in the collector's span; its second piece, the hold ECO, a new
+  clean-up route after it (as the engine has) and sign-off have not run
+  yet, so the figures in the table below are still the third layout's.
 * Revision B (early stop in every engine, read-refresh status bit at the top)
   is specified, modelled and patched (`eco/`), and its benches pass on both
   levels. Its ECO stages edit and place the routed revision-A databases
