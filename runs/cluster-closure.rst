@@ -562,5 +562,5 @@ fresh router session, took about 50 minutes:
 With more than 100 markers the router's repair iteration visits every
 tile of the die (3 h 12 min on eight threads in the third layout's
 iteration 3), so the collector's span sets the route's time. The second
-piece, the hold ECO, the clean-up route and sign-off of this layout were
-not run in this session.
+piece was still in its iteration 3 when this record was written; the hold
+ECO, the clean-up route and sign-off of this layout have not run.
