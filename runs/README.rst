@@ -110,4 +110,6 @@ cluster-closure            global route, channel grid, keep-out  0.9      0     
 cluster-closure            global route, crossing lanes          2.9      0        6.1       0        n/a   n/a
 cluster-closure            detailed route piece 1, lanes         n/a      n/a      n/a       0        1,272 n/a
 cluster-closure            route piece 2, sweep for markers      n/a      n/a      n/a       n/a      1,244 n/a
+cluster-closure            route piece 2 (iterations 3 and 4)    n/a      n/a      n/a       n/a      8     n/a
+cluster-closure            ECO stage, extracted, SS setup        5.1      0        n/a       n/a      8     n/a
 ========================== ===================================== ======== ======== ========= ======== ===== ==========

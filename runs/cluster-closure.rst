@@ -561,6 +561,32 @@ fresh router session, took about 50 minutes:
 
 With more than 100 markers the router's repair iteration visits every
 tile of the die (3 h 12 min on eight threads in the third layout's
-iteration 3), so the collector's span sets the route's time. The second
-piece was still in its iteration 3 when this record was written; the hold
-ECO, the clean-up route and sign-off of this layout have not run.
+iteration 3), so the collector's span sets the route's time. Here the
+second piece's iteration 3 came down to 54 markers and iteration 4 to 8,
+all in the collector's span (M3 shorts, M2 end-of-line and M1 spacing
+between x = 1,391.7 and 1,395.7 um):
+
+.. code-block:: text
+
+   RESULT 5_route.part2 iteration 3 (schedule row 7  0  8 1S 1M  2S 0.950 0): 54 violations
+   RESULT 5_route.part2 iteration 4 (schedule row 7 -1  8 1S 1M  2S 0.950 0): 8 violations
+   == bfd_cluster 5_route2 done in 8171 s
+
+The whole detailed route took 15,212 s (4 h 14 min) on twelve threads,
+against 32,429 s on eight for the third layout, and ended with 8 markers
+against 52.
+
+The ECO stage then extracted the routed layout: setup at SS missed by
+36.7 ps, and 583 cells made one flavour faster brought it to +5.1 ps (18
+cells in the third layout, from +8.9 ps after its own swaps). No slew or
+capacitance violator is left at SS in the flow's extraction, against 93 in
+the third layout at this stage:
+
+.. code-block:: text
+
+   setup at SS before: WNS -36.7 ps
+   setup round 1: 583 cells one flavour faster, WNS 5.1 ps
+   RESULT eco: 0 drivers swapped to a faster flavour, 0 slew or capacitance violators left at SS
+
+The hold ECO, the clean-up route and sign-off of this layout had not run
+when this record was written.

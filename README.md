@@ -69,11 +69,13 @@ pass).
   leave their pins by more than 10 um (from 1,161) and one crossing net
   estimates over 256 ps (worst 258.6 ps, against 408.1 ps extracted on the
   third layout). `make cluster-grt-reports` writes these figures. Its
-  first route piece (iterations 0 to 2) ended with 1,272 router markers in
-  7,041 s on twelve threads (1,297 in 14,021 s on eight before), 1,121 of
-  them in the collector's span; its second piece, the hold ECO, a new
-  clean-up route after it (as the engine has) and sign-off have not run
-  yet, so the figures in the table below are still the third layout's.
+  detailed route ended at iteration 4 with 8 router markers, all in the
+  collector's span, in 15,212 s on twelve threads (52 markers in 32,429 s
+  on eight before). Extracted, it has no slew or capacitance violator at SS
+  in the flow's own check (93 before), and setup at SS is +5.1 ps after 583
+  cells were made one flavour faster. The hold ECO, a new clean-up route
+  after it (as the engine has) and sign-off have not run yet, so the
+  figures in the table below are still the third layout's.
 * Revision B (early stop in every engine, read-refresh status bit at the top)
   is specified, modelled and patched (`eco/`), and its benches pass on both
   levels. Its ECO stages edit and place the routed revision-A databases
