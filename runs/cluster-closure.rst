@@ -588,5 +588,22 @@ the third layout at this stage:
    setup round 1: 583 cells one flavour faster, WNS 5.1 ps
    RESULT eco: 0 drivers swapped to a faster flavour, 0 slew or capacitance violators left at SS
 
-The hold ECO, the clean-up route and sign-off of this layout had not run
-when this record was written.
+The hold ECO on that database (flow constraints, both corners, extracted)
+found one endpoint under its margin at FF and gave one flip-flop a slower
+flavour; no hold cell was needed. It then routed the 7 signal nets of the
+route's 8 markers again in the scratch session, in three rounds that
+released 5 and then 1 held net met in markers (13 nets in the end), with
+every net joining all its pins and no held net changed (823 s):
+
+.. code-block:: text
+
+   RESULT before hold ECO ss setup WNS 6.7 ps, TNS 0.0 ps, hold WNS 24.8 ps
+   RESULT before hold ECO ff setup WNS 257.3 ps, TNS 0.0 ps, hold WNS -2.8 ps
+   RESULT hold ECO: 1 cells given a slower flavour, 0 endpoints still under the margin
+   RESULT hold ECO: 0 hold cells inserted, 0 endpoints still under the margin
+   RESULT 5_hold: round 3 checked over (1379.2 51.9) to (1404.3 131.5) um, 0 held nets in markers with routed nets or their cells
+   RESULT 5_hold: 13 of 13 routed nets join all their pins
+   RESULT 5_hold: 37863 held nets compared with the edited database, 0 differ
+
+The clean-up route and sign-off of this layout had not run when this
+record was written.

@@ -73,9 +73,11 @@ pass).
   collector's span, in 15,212 s on twelve threads (52 markers in 32,429 s
   on eight before). Extracted, it has no slew or capacitance violator at SS
   in the flow's own check (93 before), and setup at SS is +5.1 ps after 583
-  cells were made one flavour faster. The hold ECO, a new clean-up route
-  after it (as the engine has) and sign-off have not run yet, so the
-  figures in the table below are still the third layout's.
+  cells were made one flavour faster. The hold ECO needed one slower
+  flip-flop and no hold cell (hold +5.1 ps at FF) and routed the 13 nets
+  of the route's last markers alone. A new clean-up route after it (as the
+  engine has) and sign-off have not run yet, so the figures in the table
+  below are still the third layout's.
 * Revision B (early stop in every engine, read-refresh status bit at the top)
   is specified, modelled and patched (`eco/`), and its benches pass on both
   levels. Its ECO stages edit and place the routed revision-A databases
