@@ -605,5 +605,18 @@ every net joining all its pins and no held net changed (823 s):
    RESULT 5_hold: 13 of 13 routed nets join all their pins
    RESULT 5_hold: 37863 held nets compared with the edited database, 0 differ
 
-The clean-up route and sign-off of this layout had not run when this
-record was written.
+The clean-up route (``flow/eco_clean.tcl``, fourteen threads) then swept
+the spliced database in a fresh router session and found 209 markers, all
+Metal spacing (M1 25, M2 163, M3 21), in 51 min 36 s:
+
+.. code-block:: text
+
+   RESULT 5_clean sweep of the routed nets: 209 violations
+
+That is more than the route ended with (8), as the earlier cluster route's
+third piece found when its sweep counted 160 markers at 70% of the die; on
+the third layout, sign-off's routing check read 10 rule violations where
+its route had ended with 52. With more than 100 markers its first repair
+iteration visits the whole die; it was still running when this record was
+written, and the final database and sign-off of this layout have not been
+made.

@@ -76,8 +76,9 @@ pass).
   cells were made one flavour faster. The hold ECO needed one slower
   flip-flop and no hold cell (hold +5.1 ps at FF) and routed the 13 nets
   of the route's last markers alone. A new clean-up route after it (as the
-  engine has) and sign-off have not run yet, so the figures in the table
-  below are still the third layout's.
+  engine has) swept 209 Metal-spacing markers in a fresh router session;
+  its repair, the final database and sign-off have not run yet, so the
+  figures in the table below are still the third layout's.
 * Revision B (early stop in every engine, read-refresh status bit at the top)
   is specified, modelled and patched (`eco/`), and its benches pass on both
   levels. Its ECO stages edit and place the routed revision-A databases
