@@ -30,10 +30,16 @@ if {![info exists ::views_without_clock_driver]} {
 }
 
 # reset pins
-# Both reset pins are asserted asynchronously and released through a synchronizer in each domain, so they carry
-# no input delay. Bound them to two core cycles, well inside the minimum reset pulse of 10 ns, and drop hold.
+# Each reset pin clears its own domain's synchronizer and the first two stages of the other domain's, and is
+# released through both, so neither pin carries an input delay. A pin reaches its own domain's registers and
+# handshake ports, and of the other domain only that synchronizer, whose last two stages are clocked: the placement
+# checks fail where a pin reaches a port of the other clock (reset_domains in the cluster's placement settings).
+# Bound each pin's paths to two core cycles, well inside the minimum reset length of 10 ns, and drop hold.
 set resets [get_ports {core_rst_n fabric_rst_n}]
-set_max_delay 2000 -ignore_clock_latency -from $resets
+set_max_delay 2000 -ignore_clock_latency -from [get_ports core_rst_n] -to [concat [all_registers] \
+    [get_ports in_tready]]
+set_max_delay 2000 -ignore_clock_latency -from [get_ports fabric_rst_n] -to [concat [all_registers] \
+    [get_ports {out_tdata* out_tvalid out_tlast out_tuser* status_data* status_valid}]]
 set_false_path -hold -from $resets
 
 # FIFO crossings

@@ -31,8 +31,8 @@ if {![info exists ::views_without_clock_driver]} {
 
 # reset pins
 # The tester holds both reset pins during shift, and they reach the flip-flops through the bypass as data.
-# Bound them like the functional reset at the registers, and drop hold. Through the bypass they also reach
-# in_tready, out_tvalid and status_valid without a register; the pins carry no input delay, so those port-to-port
+# Bound them like the functional reset at the registers, and drop hold. Through the bypass each pin also reaches
+# its own domain's handshake outputs without a register; the pins carry no input delay, so those port-to-port
 # paths stay unclocked and unchecked here: the handshake outputs are not sampled in shift, only scan_out is.
 set resets [get_ports {core_rst_n fabric_rst_n}]
 set_max_delay 2000 -ignore_clock_latency -from $resets -to [all_registers]

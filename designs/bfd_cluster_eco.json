@@ -67,8 +67,8 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_both +seed=1",
-      "+test=reset_both +seed=2",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=reset_phase"
     ]
   },
   "spec": "doc/spec.rst",

@@ -160,14 +160,16 @@ they lie within 15.2 ps at SS and 23.5 ps at FF at global route.
 Resets
 ------
 
-Both reset pins are active low and may be asserted asynchronously. Either
-one resets the whole cluster, and both are released into each domain through
-its own synchronizer. Hold a reset for at least 10 ns (8 ``fabric_clk``
-cycles). The constraints bound each reset pin at 2 ns to its synchronizers
-and check no hold on it, so you can drive it from any reset source on your
-side. What the ports do during and after a reset, and what the buffer
-manager and the controller must do with a codeword cut short by a reset, is
-given in the interface document.
+Both reset pins are active low and may be asserted asynchronously, each
+alone or both. Either one resets the whole cluster. Each pin clears its own
+domain at once and reaches the other domain through that domain's
+synchronizer, so the other domain's handshakes fall and rise only at its own
+clock's edges. Hold a reset for at least 10 ns, and for at least four
+``fabric_clk`` cycles where that clock runs below 400 MHz. The constraints
+bound each reset pin at 2 ns and check no hold on it, so you can drive it
+from any reset source on your side. What the ports do during and after a
+reset, and what the buffer manager and the controller must do with a
+codeword cut short by a reset, is given in the interface document.
 
 Scan chains and modes
 ---------------------
@@ -180,7 +182,8 @@ mode       ``scan_en``, ``test_mode``  clocks           port budgets
 ========== =========================== ================ ==========================
 
 In the ``shift`` mode both clock pins carry the tester's scan clock, the
-reset synchronizers are bypassed, and every clock gate passes the clock.
+reset synchronizers are bypassed so that each domain takes its own reset pin
+straight, and every clock gate passes the clock.
 Each ``scan_out`` leaves through an AND gate with ``test_mode``, so the scan
 outputs are 0 in functional operation.
 

@@ -115,9 +115,9 @@ A packet whose first beat has ``in_tuser[16]`` set is a configuration packet.
 Its first beat is the register beat, and beats 1 to 40 are code-table words 0
 to 39. Beats after beat 40 are accepted and dropped. A shorter packet updates
 the registers and as many table words as it holds; the rest keep their values.
-Every engine takes the same configuration. The packet waits in the cluster,
-with ``in_tready`` low, until every engine has returned all its results, and
-codewords taken after it are decoded with it.
+Every engine takes the same configuration. Its first beat is taken, and
+``in_tready`` then stays low until every engine has returned all its results.
+Codewords taken after it are decoded with it.
 
 Register beat:
 
@@ -217,35 +217,78 @@ Ordering
 * An engine whose second result is ready while its first is leaving keeps
   ``rs_ready`` high, so the cluster cannot see when the second finished. The
   second is ranked as ready once the first's last word has been granted.
+  When a second result is ranked in the cycle in which another engine's
+  ``rs_ready`` rises, either may leave first.
 * A codeword's status word is written before its first beat, so the receiver
   may wait on either link first. It must still read both: the status path
   holds four words, and once it is full no further codeword starts to leave.
 * Beats of two codewords never interleave.
 * Codewords are given to engines in turn, starting after the engine that took
-  the last one and skipping engines whose two buffers are both taken.
+  the last one and skipping engines whose two buffers are both taken. Where an
+  engine's buffer is released in the cycle in which its turn comes, the
+  codeword may go to that engine or to the next one with a free buffer.
 
 Resets
 ------
 
-``core_rst_n`` and ``fabric_rst_n`` are active low and asserted
-asynchronously. Each resets the whole cluster: both are combined at each
-domain's reset synchronizer, so asserting either one clears every engine, the
-dispatch, the collector and both sides of both FIFOs. Codewords inside the
-cluster are lost, a packet being sent on the output stream ends without its
-``out_tlast``, and the receiver must drop such a partial packet. The
-controller must send again every codeword whose status it has not received.
+``core_rst_n`` and ``fabric_rst_n`` are active low and may be asserted
+asynchronously, each alone or both. Each resets the whole cluster: every
+engine, the dispatch, the collector and both sides of both FIFOs. Each
+domain's reset synchronizer is cleared at once by that domain's own pin. The
+other domain's pin clears only its first two stages, and its last two stages
+take that on the domain's own clock, so a pin reaches the other domain's
+ports only at that domain's clock edges.
 
-While either reset is asserted, and for two cycles of each clock after both
-are released, ``in_tready``, ``out_tvalid`` and ``status_valid`` are low. The
-minimum length of a reset pulse is 8 cycles of ``fabric_clk`` (10 ns): two
-cycles to assert both synchronizers, and the rest so that both domains are in
-reset at the same time before either is released. The reset reaches engine
-``e`` through ``e + 1`` register stages. No load word reaches an engine before
-its reset has ended. The first cycle after reset may carry a beat.
+Codewords inside the cluster are lost, and a packet being sent on the output
+stream ends without its ``out_tlast``. A packet partly taken is lost too, and
+the first beat taken after the reset starts a packet, so after either reset
+the source must start again with the first beat of a packet. A codeword is
+returned only when both its status word and its whole packet, with
+``out_tlast``, have been taken. At a reset the receiver drops a status word
+or packet whose other half it has not taken, and the controller sends again
+every codeword that was not returned.
 
-In test mode (``test_mode`` high) the synchronizers are bypassed, and both
-domains take the combined reset (``core_rst_n`` AND ``fabric_rst_n``) straight
-from the pins.
+The handshake outputs fall as follows, counting the rising edges of a clock
+after the pin falls (in silicon the first edge may not resolve the pin, and
+the handshake then falls one edge later):
+
+==================== ======================================== ========================================
+pin falls            ``in_tready`` (``core_clk``)             ``out_tvalid``, ``status_valid``
+                                                              (``fabric_clk``)
+==================== ======================================== ========================================
+``core_rst_n``       at once, with the pin                    at the second edge
+``fabric_rst_n``     at the second edge                       at once, with the pin
+==================== ======================================== ========================================
+
+A domain leaves reset at the fourth rising edge of its clock after both pins
+are high. Until that edge its handshake outputs stay low and it takes no
+transfer, and the cycle after it may carry a beat. The reset reaches engine
+``e`` through ``e + 1`` further register stages on ``core_clk``, and the
+write sides of both FIFOs through eight. No load word reaches an engine
+before its reset has ended.
+
+A reset pulse lasts at least 10 ns, and at least four cycles of
+``fabric_clk`` where that clock runs below 400 MHz. From the synchronizers as
+built, with ``core_clk`` at 1.0 ns and ``fabric_clk`` at 1.25 ns:
+
+* ``fabric_rst_n`` alone: the core domain is in reset at most 3 ns after the
+  pin falls, the FIFOs' write sides eight cycles later, and their pointers
+  are cleared at the next edge, at most 12 ns after the pin falls. The read
+  sides leave reset at the fourth ``fabric_clk`` edge after the pin rises and
+  first sample the write pointers at the fifth, at least 5 ns after it rises.
+  A pulse over 7 ns keeps both sides in reset together, so the read side
+  samples cleared write pointers.
+* ``core_rst_n`` alone: the fabric domain is in reset at most three
+  ``fabric_clk`` cycles after the pin falls, and the read sides' pointers are
+  cleared one cycle later (5 ns), before the write sides' pointers can move
+  (at least 12 ns after the pin rises). The write pointers are cleared at
+  most 9 ns after the pin falls, and the read sides first sample them at
+  least 5 ns after it rises, so a pulse over 4 ns suffices. With a slower
+  ``fabric_clk`` the read sides need four of its cycles to clear.
+
+In test mode (``test_mode`` high) the synchronizers are bypassed: each domain
+takes its own pin straight, and the other pin does not reach it, so in test
+mode the ports may open at the first edge after the release.
 
 Scan and test
 -------------
@@ -341,6 +384,15 @@ revision B, convergence after column ``c`` of iteration ``i``      ``337 + 320i 
 
 A codeword loaded while the engine is busy starts its decode one cycle after
 the previous decode has ended, at the earliest.
+
+Latency at the cluster's ports. With the cluster otherwise idle, engine ``e``
+takes a codeword's ``ld_last`` at the ``(e + 3)``-th rising edge of
+``core_clk`` after the edge that takes the packet's last beat.
+``status_valid`` rises 26.4 to 27.2 cycles of ``fabric_clk`` (33.0 to
+34.0 ns) after the ``core_clk`` edge at which ``rs_ready`` is first high at
+engine ``e``'s pins, for every ``e``. The range comes from the phase of the
+two clocks. Both figures were read in RTL simulation of the
+cluster testbench's order, workload and edge tests.
 
 Revision B at the ports
 -----------------------

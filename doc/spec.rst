@@ -400,8 +400,9 @@ pads would stand among the engine's port wires.
 Clocking
 --------
 
-``core_clk`` runs at 1.0 GHz and ``fabric_clk`` at 800 MHz, asynchronous to
-each other. In the ``shift`` mode both carry the 100 MHz scan clock, and
+``core_clk`` runs at 1.0 GHz, and both levels are timed with ``fabric_clk``
+at 800 MHz. ``fabric_clk`` may run at any frequency up to 800 MHz,
+asynchronous to ``core_clk``. In the ``shift`` mode both carry the 100 MHz scan clock, and
 ``scan_en`` and ``test_mode`` are held at 1. Clock gates are
 ``bfd_clock_gate`` instances (the kit's ICG) with their test enable on
 ``scan_en``.
@@ -418,19 +419,27 @@ hold uncertainty                    8 ps                    every mode and corne
 on-chip variation                   5% early and late, on   every corner
                                     cells and wires
 macro derate                        10% early and late      the typical-only SRAM views
-flow's setup margin                 20 ps                   repair at placement, tree and
+flow's setup margin                 none                    repair at placement
+                                    20 ps                   repair at the clock tree
+                                    10 ps                   repair at global route
+                                    5 ps                    ECO after routing, extracted
+flow's hold margin                  none                    placement (not repaired)
+                                    10 ps                   repair at the clock tree and
                                                             global route
-flow's hold margin                  10 ps                   the same
+                                    5 ps                    the cluster's hold ECO, extracted
 =================================== ======================= =================================
 
 At 1.0 ns the setup uncertainty leaves 970 ps. The late derate lengthens a
 path of 900 ps at SS by 45 ps, and where the launch and capture clocks part
 at the root, it also takes 10% of the clock latency from the check: about
 36 ps in the engine, whose registers are clocked about 363 ps after its pin
-at SS. The flow repairs setup to 20 ps beyond the constraints, as a reserve
-for the step from estimated to extracted parasitics. It repairs hold to
-10 ps, because the cluster's flat timing reads hold inside an engine 4 to
-6 ps worse than the engine does alone.
+at SS. Placement repairs setup to the constraints alone. The clock tree and
+global route stages repair setup 20 ps and 10 ps beyond them, as a reserve
+for the step from estimated to extracted parasitics, and the ECO after
+routing works on extracted parasitics to 5 ps. Hold is first repaired at the
+clock tree, to 10 ps, because the cluster's flat timing reads hold inside an
+engine 4 to 6 ps worse than the engine does alone. Sign-off times the
+extracted layout against the constraints without these margins.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -463,8 +472,9 @@ clock arrives earlier than the mean has that much less of its budget, so the
 port registers of each level are kept within 50 ps of the mean.
 
 The reset pins carry no budget. They are asserted asynchronously and are
-bounded at 2 ns to their synchronizers, well inside the 10 ns minimum reset
-pulse, with no hold check. The FIFO pointers are bounded at one core period
+bounded at 2 ns to their own domain's registers and handshake ports and to
+the other domain's synchronizer, well inside the 10 ns minimum reset length,
+with no hold check. The FIFO pointers are bounded at one core period
 to their synchronizers, and the FIFO words at one fabric period to the read
 registers.
 
@@ -537,11 +547,16 @@ run.
 Resets and crossings
 ~~~~~~~~~~~~~~~~~~~~
 
-Each domain has one ``bfd_reset_sync``. Every other flip-flop takes the
-synchronized reset as a synchronous input, because no scan flip-flop of the
-kit has a reset pin. The port handshakes ``in_tready``, ``out_tvalid`` and
-``status_valid`` are ANDed with the synchronized reset. The only crossings are
-the two FIFOs and the resets.
+Each domain has one ``bfd_reset_sync`` of four stages. Its own pin clears
+every stage asynchronously, and the other domain's pin clears the first two,
+whose state the last two take on the domain's clock. Every other
+flip-flop takes the synchronized reset as a synchronous input, because no
+scan flip-flop of the kit has a reset pin. The port handshakes
+``in_tready``, ``out_tvalid`` and ``status_valid`` are ANDed with their own
+domain's synchronized reset, so a pin reaches the other domain's ports only
+through that domain's registers. The placement checks fail where a reset pin
+reaches a port of the other clock. The only crossings are the two FIFOs and
+the resets.
 
 Revision B
 ----------

@@ -85,16 +85,24 @@ Every run of the cluster bench checks the following:
 * the status word offered no later than its packet's first beat, whenever
   ``status_ready`` has been high since the cluster was last empty;
 * at most one input beat every other cycle;
-* ``in_tready``, ``out_tvalid`` and ``status_valid`` low as soon as either
-  reset is asserted, at every edge during it and in the two cycles of each
-  clock after both are released; ``in_tready`` high in the third core cycle,
-  where the bench offers a beat;
+* a domain's handshake outputs low 2 ps after its own reset pin falls;
+* after one pin falls alone, the other domain's handshake outputs unchanged
+  until that domain's next rising edge;
+* a domain's handshake outputs low, so that no transfer is taken, from its
+  own pin's fall or from the edge after the other pin's fall that the
+  interface document gives, up to the fourth edge after both pins are high;
+  ``in_tready`` high in the next core cycle, where the bench offers a beat;
 * no unknown handshake after reset.
 
-A reset loses everything inside the cluster. The bench counts the codewords
-it had handed over and drops them at the reset, together with any partial
-output packet. It expects results only for codewords accepted after the
-reset, so any beat or status word of a lost codeword fails the run.
+A reset loses everything inside the cluster. The bench follows each domain
+into and out of reset by counting that domain's clock edges. When the core
+domain enters reset, the bench starts its input again with a new packet, and
+when the fabric domain does, it drops any partial output packet. Until both
+domains are in reset, the one still running hands over beats and status
+words, which the bench checks as usual. Then the bench counts every codeword
+that it had handed over as lost, and it expects results only for codewords
+accepted after the reset, so any beat or status word of a lost codeword
+fails the run.
 
 Each run has a watchdog: it fails after 40,000 core cycles without progress
 (60,000 for the engine) or after 3,000,000 cycles in all. A run passes when
@@ -169,12 +177,20 @@ run                              what it does                                   
                                  configuration packet, at random points
 ``+test=reset_fabric``           the same with ``fabric_rst_n`` alone                   S5, reset rules
 ``+test=reset_both +seed=1``     random traffic of all sets first, then both resets     R7, reset rules
-``+test=reset_both +seed=2``     together at the minimum length, and overlapping
-                                 pulses of either order
+                                 together at the minimum length, and overlapping
+                                 pulses of either order; rounds 4 to 7 under seed 2,
+                                 with the fabric clock moved to that seed's phase
+                                 during a reset
 ``+test=reset_sweep``            24 resets at the minimum length whose start steps      reset rules
                                  0.81 core cycles at a time from 12 core cycles before
                                  a codeword's first output beat to 6 fabric cycles
                                  after it, on either pin or both
+``+test=reset_phase``            ``core_rst_n`` alone 100 to 225 ps after a falling     S5, reset rules
+                                 edge of ``fabric_clk``, with both links ready and a
+                                 status word or a beat offered, or both held low with
+                                 both offered; then ``fabric_rst_n`` alone 100 to
+                                 400 ps after a falling edge of ``core_clk``, with
+                                 ``in_tready`` high and no beat offered
 ================================ ====================================================== ===================
 
 Engine 0 takes the first codeword after a reset and the engines take them in
@@ -184,6 +200,13 @@ times of the last beats, the iteration counts, and the seven extra load-bus
 stages in front of engine 7. For ``d < 0`` engine 7's codeword must leave
 first, otherwise engine 0's. At ``d = 0`` this is the tie rule. For ``|d| <
 100`` the two must also leave back to back.
+
+In ``reset_phase``, where the links are held or no beat is offered, the
+other domain's outputs must also stay high up to the edge that the interface
+gives for the pin and be low 2 ps after it. The links are then ready for the
+rest of the reset, so a transfer during it would show. The ``reset_both``
+run plays the rounds of two seeds one after the other, because the sign-off
+command takes at most twelve runs.
 
 After every reset the bench offers a beat while the reset is still asserted,
 so it is taken in the first cycle that ``in_tready`` allows. Where the
@@ -198,15 +221,40 @@ rule                                                        runs
 =========================================================== ====================================================
 either pin resets the whole cluster, partial packets end     ``reset_core``, ``reset_fabric``
 without ``out_tlast``
-handshakes low during reset and for two cycles after         every run, from the reset at start
-minimum length of 8 fabric cycles, alone and together        ``reset_core``, ``reset_fabric``, ``reset_both``,
-                                                             ``reset_sweep``
+own pin closes a domain's ports at once                      every reset run
+other pin closes them at the edge that the interface gives   every reset of one pin alone; ``reset_phase``
+                                                             at set points of the clock cycle
+other pin changes nothing before the domain's next edge      every reset of one pin alone; ``reset_phase``
+ports closed and no transfer taken until release             every run, from the reset at start
+minimum length of 10 ns, alone and together                  ``reset_core``, ``reset_fabric``, ``reset_both``,
+                                                             ``reset_sweep``, ``reset_phase``
 random start state                                           ``reset_both``
 reset in each cycle of a transfer between the clocks         ``reset_sweep``
 access in the first cycle after reset                        every reset run; ``reset_mid`` at the engine
 registers at their reset values, table kept                  ``reset_mid``, ``reset_core``, ``reset_fabric``,
                                                              ``reset_both``
 =========================================================== ====================================================
+
+The ``reset_phase`` run was seen to fail on the earlier RTL, in which either
+pin cleared both synchronizers at once and each released after two edges,
+and on scratch copies of the current RTL with one fault each, built under
+Verilator outside the repository:
+
+========================================= ==========================================================
+fault                                     first failing check
+========================================= ==========================================================
+the earlier RTL                           ``in_tready 1 while the core domain is in reset`` at the
+                                          first release, then ``out_tvalid went 0, status_valid 0
+                                          after core_rst_n fell, before the next fabric_clk edge``
+``fabric_rst_n`` clears both domains      ``in_tready went 0 after fabric_rst_n fell, before the
+                                          next core_clk edge``
+other pin closes the ports an edge late   ``out_tvalid 1 status_valid 0 after fabric_clk edge 2
+                                          after core_rst_n fell``, and the same for ``in_tready``
+other pin closes the ports an edge early  ``out_tvalid 0 status_valid 0 at fabric_clk edge 2 after
+                                          core_rst_n fell, links held``, and the same for
+                                          ``in_tready``
+``core_rst_n`` clocked into its domain    ``in_tready 1 2 ps after core_rst_n fell``
+========================================= ==========================================================
 
 Running
 -------
@@ -246,14 +294,14 @@ RTL with the runs of ``designs/``:
 
    signoff run signoff/bfd_engine.toml --only design,bench,coverage,mutants -j 3 \
        --out /var/cache/dogwood/mutants-out/engine
-   signoff run signoff/bfd_cluster.toml --only design,bench,coverage,mutants -j 3 \
-       --out /var/cache/dogwood/mutants-out/cluster
+   signoff run signoff/bfd_cluster.toml --only lock,design,bench -j 3
+   signoff run signoff/bfd_cluster.toml --only coverage,mutants -j 2
 
 =================================== =================== ==========================================
 figure                              result              check
 =================================== =================== ==========================================
 engine runs                         10 of 10 pass       ``bench``, 3.1 s of simulation
-cluster runs                        12 of 12 pass       ``bench``, 35.8 s of simulation
+cluster runs                        12 of 12 pass       ``bench``, 46.2 s of simulation
 engine mutants, all modules         27 of 30 caught     ``mutants`` (at least 26)
 engine mutants, control logic       18 of 20 caught     ``mutants`` (at least 14)
 cluster mutants, all modules        28 of 30 caught     ``mutants`` (at least 26)
@@ -267,8 +315,12 @@ cluster lines and branches          100% and 99.6%      ``coverage``; the test-m
 =================================== =================== ==========================================
 
 The simulation times are the command's own figure, taken while other jobs
-loaded the machine. The same cluster runs without the seeds words gave
-36.3 s under the same load, and 17.5 s in an earlier run on a quiet machine.
+loaded the machine. The cluster's twelve runs simulate 321 us in all, 16 us
+of it in ``reset_phase``, and took 46.2 s at a load average of about 10 on
+15 cores. That is over the 40 s that the command aims at, which it reports
+as a note. The earlier set of runs, with two ``reset_both`` runs and no
+``reset_phase``, gave 35.8 s under a similar load, 36.3 s without the seeds
+words, and 17.5 s on a quiet machine.
 The seeds words lengthen the cluster's ``reconfig`` run from 16 to 23 us of
 simulated time.
 
@@ -395,6 +447,51 @@ its ports (tag flipped on one beat, ``in_tready`` high during reset, a valid
 dropped while stalled, a status bit flipped, ``rs_valid`` one cycle late, an
 extra ``ld_free`` pulse, ``rs_status`` changing between words).
 
+Four-state simulation
+---------------------
+
+``scripts/four_state.py`` simulates each level's RTL in Icarus from reset
+through 300 idle cycles, a configuration packet and one all-zero codeword. It
+fails if a control output is unknown in any cycle after reset, or if the
+result does not come back. The outputs checked are ``ld_free``, ``ld_idle``,
+``rs_valid``, ``rs_ready``, ``rs_last`` and ``scan_out`` at the engine, and
+``in_tready``, ``scan_out``, ``out_tvalid``, ``out_tlast`` and
+``status_valid`` at the cluster.
+
+By default the script reads revision A's design descriptions. With
+``--revision B`` it reads ``designs/bfd_engine_eco.json`` and
+``designs/bfd_cluster_eco.json`` and works in ``build/four_state/LEVEL_eco/``,
+so you must build the patched copy with ``make revb-rtl`` first. ``make
+check`` runs both revisions in its second lane (``check-four-state`` and
+``check-four-state-revb``), and ``make signoff`` runs revision A in
+``signoff-own`` and revision B in ``signoff-eco-own``.
+
+With ``--break`` the script simulates a copy of the level's RTL in which one
+control register has lost its reset, and it must fail. ``make
+four-state-test`` runs the broken copies of both levels and both revisions,
+and fails if one of them passes or gives no verdict.
+
+=========== ============================ ============================================ ========
+level       result                       broken copy                                  time (s)
+=========== ============================ ============================================ ========
+engine, A   pass, 1,098 cycles           buffer state of ``bfd_channel_buffer``:      2
+                                         ``ld_idle`` and ``rs_ready`` unknown from
+                                         cycle 2
+cluster, A  pass, 1,121 core and 897     read pointer of ``bfd_async_fifo``:          19 to 23
+            fabric cycles                ``out_tvalid`` and ``status_valid`` unknown
+                                         from fabric cycle 6, no result
+engine, B   the same as A                the same as A                                2
+cluster, B  the same as A                the same as A                                18 to 22
+=========== ============================ ============================================ ========
+
+The times include the compile. A broken cluster copy runs to the 5,000-cycle
+limit and takes about a minute.
+
+A lost reset of revision B's new flip-flops does not show here. With the
+resets of ``early_stop_off`` and ``refresh_iterations`` removed, both levels
+pass, because every configuration writes both registers before they are used
+(see Revision B, Findings).
+
 Limits
 ------
 
@@ -417,6 +514,9 @@ Limits
 * Resets shorter than the minimum, and a reset during the initial reset, are
   not applied. The engine bench holds ``rst_n`` low for 8 to 12 cycles, the
   shortest that the cluster gives an engine.
+* Every reset pin changes at least 10 ps away from both clocks' edges, so the
+  case in which the first edge does not resolve the pin, which the interface
+  allows for silicon, is not simulated.
 * Only the 64-lane engine is built and run.
 * The gate-level runs on the synthesized and final netlists were not made
   with this version of the benches.
@@ -585,7 +685,10 @@ run gave 13,288 MB/s at the same mean, so the early stop gains 10% at the
 cluster's output. The cluster's twelve runs took 37.7 s of simulation on a
 busy machine (35.9 s in an earlier run of the same benches), against the 40 s
 that the sign-off command allows for all runs together, because the ``edge`` run now also decodes two codewords of about
-10,000 cycles each (31 and 30 iterations).
+10,000 cycles each (31 and 30 iterations). With the reset runs as they now
+stand, ``reset_phase`` in place of the second ``reset_both`` run, the
+cluster's twelve runs on revision B pass in 47 s of simulation on the loaded
+machine.
 
 Findings
 ~~~~~~~~
@@ -655,9 +758,10 @@ name in the listed sources, and ``make build/bfd_cluster_eco/1_synth.v`` keeps
 the eight engines as blocks (23,454 cells). Revision A's netlists of both
 levels came out byte-identical before and after that change.
 
-These were not run on revision B: coverage, mutants, the gate-level runs, the
-four-state simulation, timing, and the whole sign-off of the ECO layouts. The
-equivalence and scan shift of the edited netlists are below.
+These were not run on revision B: coverage, mutants, the gate-level runs,
+timing, and the whole sign-off of the ECO layouts. The four-state simulation
+runs on both revisions (see Four-state simulation). The equivalence and scan
+shift of the edited netlists are below.
 
 Revision B layouts
 ------------------

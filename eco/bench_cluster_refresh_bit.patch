@@ -9,10 +9,10 @@
 +  localparam int PASS_ONLY = 'hFFF;
 +  localparam int READY_AFTER_PASS = 335;
 +  localparam int READY_AFTER_COLUMN = 337;
+   localparam int OTHER_PIN_EDGES = 2;
+   localparam int RELEASE_EDGES = 4;
    localparam int STALL_LIMIT = 40000;
-   localparam int ERROR_LIMIT = 20;
-   localparam longint CYCLE_LIMIT = 3000000;
-@@ -187,6 +190,7 @@
+@@ -203,6 +206,7 @@
    logic [279:0] in_mem     [0:IN_MAX-1];
    logic [271:0] out_mem    [0:IN_MAX-1];
    logic [31:0]  status_mem [0:STATUS_MAX-1];
@@ -20,7 +20,7 @@
  
    logic [255:0] beat_data [$];
    logic [16:0]  beat_user [$];
-@@ -199,6 +203,7 @@
+@@ -215,6 +219,7 @@
    int           cw_packet [$];
    int           cw_out [$];
    logic [31:0]  cw_status [$];
@@ -28,7 +28,7 @@
    int           cw_config [$];
    logic [15:0]  cw_tag [$];
  
-@@ -270,8 +275,33 @@
+@@ -286,8 +291,33 @@
      finish_run();
    endtask
  
@@ -62,7 +62,7 @@
      int     n_beats;
      int     n_codewords;
      int     n_config;
-@@ -283,12 +313,14 @@
+@@ -299,12 +329,14 @@
      int     first_codeword;
      logic [15:0] tag;
  
@@ -80,7 +80,7 @@
        return;
      end
      $readmemh({dir, "meta.hex"}, meta_mem);
-@@ -310,12 +342,16 @@
+@@ -326,12 +358,16 @@
      end
      out_mem[n_codewords * BEATS] = '1;
      status_mem[n_codewords] = '1;
@@ -98,7 +98,7 @@
      if (in_mem[n_beats - 1] === '1 || in_mem[n_beats] !== '1) begin
        vector_error(name, "in.hex length differs from meta.hex");
        return;
-@@ -328,6 +364,10 @@
+@@ -344,6 +380,10 @@
        vector_error(name, "out.hex or status.hex longer than meta.hex");
        return;
      end
@@ -109,7 +109,7 @@
      if (config_mem[n_config - 1] === '1 || config_mem[n_config] !== '1) begin
        vector_error(name, "config.hex length differs from meta.hex");
        return;
-@@ -399,7 +439,12 @@
+@@ -415,7 +455,12 @@
          vector_error(name, $sformatf("status.hex word %0d: malformed bit disagrees with the packet length", k));
          return;
        end
@@ -122,7 +122,7 @@
      end
      set = set_packet0.size();
      set_packet0.push_back(first_packet);
-@@ -415,6 +460,13 @@
+@@ -431,6 +476,13 @@
    endfunction
  
    // received word of a codeword, padded with zeros
@@ -136,7 +136,7 @@
    function automatic logic [127:0] load_word(input int codeword, input int word);
      int packet;
      int beat;
-@@ -448,6 +500,7 @@
+@@ -464,6 +516,7 @@
      cw_config.push_back(cw_config[codeword]);
      cw_tag.push_back(cw_tag[codeword]);
      cw_status.push_back({7'b0, 1'b1, 8'b0, cw_tag[codeword]});
@@ -144,7 +144,7 @@
      return copy;
    endfunction
  
-@@ -1023,6 +1076,8 @@
+@@ -1141,6 +1194,8 @@
      int east;
      int west_iterations;
      int east_iterations;
@@ -153,7 +153,7 @@
      int base;
      int west_tag;
      int east_tag;
-@@ -1049,8 +1104,10 @@
+@@ -1167,8 +1222,10 @@
      end
      west_iterations = iterations_of(west);
      east_iterations = iterations_of(east);
@@ -166,7 +166,7 @@
      targets = '{-120, -2, -1, 0, 1, 2, 120};
      push_item(3, config_id);
      wait_idle();
-@@ -1065,13 +1122,12 @@
+@@ -1183,13 +1240,12 @@
        west_end = history_last_time[west_tag];
  
        // The load bus adds one stage per engine, so engine 7 sees its last word 7 cycles after engine 0 would.
@@ -182,7 +182,7 @@
        west_first = history_order[west_tag] < history_order[east_tag];
        $display("[%0.1f ns] engine 7 finishes %0d cycles after engine 0 (aimed at %0d): %s first, %s", $realtime,
                 finish_gap, targets[t], west_first ? "engine 0" : "engine 7",
-@@ -1527,7 +1583,7 @@
+@@ -1792,7 +1848,7 @@
          in_gap_pct = 30;
          noisy_tuser = 1;
          ready_mode = 1;

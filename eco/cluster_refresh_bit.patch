@@ -2,7 +2,7 @@ diff --git a/rtl/bfd_cluster.v b/rtl/bfd_cluster.v
 index 74d6863..599cc45 100644
 --- a/rtl/bfd_cluster.v
 +++ b/rtl/bfd_cluster.v
-@@ -688,6 +688,25 @@ module bfd_cluster (
+@@ -693,6 +693,25 @@ module bfd_cluster (
          .read_data       (data_beat)
      );
  
@@ -28,7 +28,7 @@ index 74d6863..599cc45 100644
      // The status FIFO frees an entry only when its word is taken, so the
      // status path holds exactly four words.
      bfd_async_fifo #(
-@@ -702,7 +721,7 @@ module bfd_cluster (
+@@ -707,7 +726,7 @@ module bfd_cluster (
          .write_low       (status_push),
          .write_push      (status_push),
          .write_data_low  (status_low),
@@ -37,7 +37,7 @@ index 74d6863..599cc45 100644
          .write_read_ptr  (status_read_ptr),
          .read_clk        (fabric_clk),
          .read_rst_n      (fabric_reset_n),
-@@ -717,8 +736,11 @@ module bfd_cluster (
+@@ -722,8 +741,11 @@ module bfd_cluster (
      assign out_tlast = data_beat[272];
      assign out_tvalid = data_valid & fabric_reset_n;
  

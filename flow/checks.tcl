@@ -1,7 +1,7 @@
 # Placement checks
 
-# Fail on an unconstrained endpoint, an illegal macro or an unconnected supply. Constraints that match nothing
-# already stop the session when they are read.
+# Fail on an unconstrained endpoint, a reset pin that reaches a port of the other clock, an illegal macro or an
+# unconnected supply. Constraints that match nothing already stop the session when they are read.
 proc check_placed_design {} {
     set block [ord::get_db_block]
 
@@ -14,6 +14,18 @@ proc check_placed_design {} {
         set count "some"
         regexp -line {^Warning: There (?:is|are) (\d+) unconstrained endpoints?} $messages -> count
         lappend failures "$count unconstrained endpoints"
+    }
+
+    # A reset pin may reach a port of the other clock only through a register on that clock. The level's settings
+    # give each pin with those ports (reset_domains); a path found with or without constraints fails.
+    if {[info exists ::reset_domains]} {
+        dict for {pin ports} $::reset_domains {
+            set paths [find_timing_paths -from [get_ports $pin] -to [get_ports $ports] -unconstrained \
+                -group_path_count 10 -endpoint_path_count 1]
+            foreach path $paths {
+                lappend failures "reset pin $pin reaches [get_full_name [get_property $path endpoint]] without a register"
+            }
+        }
     }
 
     # check the macros: fixed, inside the core, on the grid, and clear of each other

@@ -57,6 +57,23 @@ $supply disconnect
 expect_failure "unconnected supply" {check_placed_design}
 $supply connect $net
 
+# a reset pin that reaches a port of another clock: the output ld_idle moved onto the engine's reset net, then put
+# back; the design passes until the pair is listed
+set port [$block findBTerm ld_idle]
+set port_net [$port getNet]
+$port disconnect
+$port connect [[$block findBTerm rst_n] getNet]
+if {[catch {check_placed_design} message]} {
+    puts "TEST reset pin at a port of the other clock: design not clean before the pair is listed ($message)"
+    incr failed
+} else {
+    set reset_domains {rst_n ld_idle}
+    expect_failure "reset pin at a port of the other clock" {check_placed_design}
+    unset reset_domains
+}
+$port disconnect
+$port connect $port_net
+
 # an unconstrained endpoint: a new output port, which has no output delay
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} break

@@ -141,27 +141,6 @@ for {set k 1} {$k < $engines} {incr k} {
 lassign [lindex $spans end] x0 x1
 fence collector [list $x0 $core_margin $x1 $core_top] $collector_units
 
-# The gate that joins the two reset pins drives both reset synchronizers, one at each end. Wherever it stands
-# between them one pin's path crosses the cluster once, and the nearer end's path goes out and back: in the middle
-# channel every reset path is about one cluster width long.
-set middle_group [[$block findRegion channel[expr {$engines / 2}]] getGroups]
-foreach name $centre_nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        error "no net $name to centre"
-    }
-    set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
-    if {[llength $drivers] != 1} {
-        error "net $name has [llength $drivers] drivers"
-    }
-    set driver [lindex $drivers 0]
-    if {[$driver getGroup] ne "NULL"} {
-        [$driver getGroup] removeInst $driver
-    }
-    [lindex $middle_group 0] addInst $driver
-    puts "FENCE [$driver getName] drives $name and joins channel[expr {$engines / 2}]"
-}
-
 # Put the input stream, core clock and reset and the scan inputs on the west edge, the output stream, status,
 # fabric clock and reset and the scan outputs on the east edge, and nothing on the long edges.
 set west_pins {}

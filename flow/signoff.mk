@@ -36,7 +36,8 @@ signoff-eco-engine: engine-eco-timing engine-eco-views $(ENGINE_ECO)/1_synth.v s
 signoff-eco-cluster: cluster-eco-timing cluster-eco-views $(CLUSTER_ECO)/1_synth.v signoff-cluster signoff-eco-engine
 	signoff run signoff/bfd_cluster_eco.toml -j $(CLUSTER_SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bfd_cluster_eco
 
-signoff-eco-own: eco-checks engine-eco-timing cluster-eco-timing
+signoff-eco-own: eco-checks engine-eco-timing cluster-eco-timing revb-rtl
+	python3 scripts/four_state.py --revision B
 	python3 scripts/flat_timing.py --jobs 2 --threads 4 --out $(BUILD)/flat_timing_eco \
 	    --engine-netlist $(ENGINE_ECO)/6_final.v --engine-spef $(ENGINE_ECO)/6_final.spef \
 	    --cluster-netlist $(CLUSTER_ECO)/6_final.v --cluster-spef $(CLUSTER_ECO)/6_final.spef \

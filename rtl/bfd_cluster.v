@@ -24,21 +24,25 @@ module bfd_cluster (
 );
 
     // Either reset pin resets both domains, so the two sides of each FIFO
-    // are always cleared together.
-    wire reset_request_n = core_rst_n & fabric_rst_n;
+    // are always cleared together. Each domain's own pin asserts its
+    // synchronizer at once; the other domain's pin is taken on this domain's
+    // clock, so that no pin of one domain reaches a port of the other
+    // without a register on that port's clock.
     wire core_reset_n;
     wire fabric_reset_n;
 
     bfd_reset_sync u_core_reset_sync (
         .clk         (core_clk),
-        .async_rst_n (reset_request_n),
+        .async_rst_n (core_rst_n),
+        .other_rst_n (fabric_rst_n),
         .test_mode   (test_mode),
         .sync_rst_n  (core_reset_n)
     );
 
     bfd_reset_sync u_fabric_reset_sync (
         .clk         (fabric_clk),
-        .async_rst_n (reset_request_n),
+        .async_rst_n (fabric_rst_n),
+        .other_rst_n (core_rst_n),
         .test_mode   (test_mode),
         .sync_rst_n  (fabric_reset_n)
     );
@@ -664,9 +668,10 @@ module bfd_cluster (
     // The write sides of both FIFOs take the collector's reset, staged along
     // the channels to the east end, so that no register there is reset from
     // the synchronizer at the west end in one cycle. That reset asserts eight
-    // core cycles after the read side's; with the minimum reset pulse of
-    // 10 ns both sides are still in reset together before the read side is
-    // released, and the read side then samples a cleared write pointer.
+    // core cycles after the core domain's. A reset pulse of the minimum length
+    // (interface specification, Resets) keeps both sides in reset together
+    // before the read side is released, so the read side samples a cleared
+    // write pointer.
     bfd_async_fifo #(
         .ADDR_WIDTH  (4),
         .LOW_WIDTH   (128),

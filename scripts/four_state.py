@@ -17,17 +17,19 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 BUILD = ROOT / "build" / "four_state"
 LEVELS = ("bfd_engine", "bfd_cluster")
+REVISIONS = ("A", "B")
 
-# One control register per level loses its reset in the --break copy.
+# One control register per level loses its reset in the --break copy. The file is
+# found by name in the level's source list, so revision B breaks its patched copy.
 BREAKS = {
     "bfd_engine": (
-        "rtl/bfd_channel_buffer.v",
+        "bfd_channel_buffer.v",
         r"(if \(!rst_n\) begin\s*)state <= FREE;",
         r"\1state <= state;",
         "the buffer state register of bfd_channel_buffer",
     ),
     "bfd_cluster": (
-        "rtl/bfd_async_fifo.v",
+        "bfd_async_fifo.v",
         r"read_ptr <= \{\(ADDR_WIDTH \+ 1\)\{1'b0\}\};",
         "read_ptr <= read_ptr;",
         "the read pointer of bfd_async_fifo",
@@ -49,11 +51,27 @@ def existing(path):
     return path
 
 
-def level_sources(level):
-    design = json.loads(existing(ROOT / "designs" / f"{level}.json").read_text())
-    sources = [existing(ROOT / name) for name in design["files"]]
+def shown(path):
+    return path.relative_to(ROOT) if path.is_relative_to(ROOT) else path
 
-    config = tomllib.loads(existing(ROOT / "signoff" / f"{level}.toml").read_text())
+
+# Revision B's design descriptions list the patched copy that make revb-rtl writes.
+def design_name(level, revision):
+    return level if revision == "A" else f"{level}_eco"
+
+
+def level_sources(level, revision):
+    name = design_name(level, revision)
+    design = json.loads(existing(ROOT / "designs" / f"{name}.json").read_text())
+    sources = []
+    for file in design["files"]:
+        path = ROOT / file
+        if not path.is_file():
+            hint = ", made by make revb-rtl" if revision == "B" else ""
+            raise CheckError(f"missing file {file}{hint}")
+        sources.append(path)
+
+    config = tomllib.loads(existing(ROOT / "signoff" / f"{name}.toml").read_text())
     models = []
     for macro in config.get("macro", []):
         for pattern in macro.get("model", []):
@@ -79,13 +97,16 @@ def kit_cell_models():
 
 def break_copy(level, sources, work):
     name, pattern, replacement, what = BREAKS[level]
-    original = ROOT / name
+    matches = [source for source in sources if source.name == name]
+    if len(matches) != 1:
+        raise CheckError(f"expected one {name} in the level's sources, found {len(matches)}")
+    original = matches[0]
     text, count = re.subn(pattern, replacement, original.read_text(), count=1)
     if count != 1:
-        raise CheckError(f"the reset to remove was not found in {name}")
+        raise CheckError(f"the reset to remove was not found in {shown(original)}")
     copy = work / original.name
     copy.write_text(text)
-    say(f"   break: {name} copied to {copy.relative_to(ROOT)} with the reset of {what} removed")
+    say(f"   break: {shown(original)} copied to {shown(copy)} with the reset of {what} removed")
     return [copy if source == original else source for source in sources]
 
 
@@ -109,13 +130,14 @@ def run(command, log, timeout):
     return process.returncode, lines, time.monotonic() - start
 
 
-def check_level(level, broken, timeout, idle_cycles):
-    work = BUILD / (f"{level}.break" if broken else level)
+def check_level(level, revision, broken, timeout, idle_cycles):
+    folder = design_name(level, revision)
+    work = BUILD / (f"{folder}.break" if broken else folder)
     if work.exists():
         shutil.rmtree(work)
     work.mkdir(parents=True)
 
-    sources, models = level_sources(level)
+    sources, models = level_sources(level, revision)
     if broken:
         sources = break_copy(level, sources, work)
     bench = existing(ROOT / "tb" / "four_state" / f"{level}_x_tb.v")
@@ -171,6 +193,8 @@ def main():
     parser = argparse.ArgumentParser(description="Four-state simulation: no control output unknown after reset")
     parser.add_argument("--level", action="append", choices=LEVELS,
                         help="level to check, may be repeated (default: both)")
+    parser.add_argument("--revision", choices=REVISIONS, default="A",
+                        help="B reads designs/LEVEL_eco.json, whose sources make revb-rtl writes (default A)")
     parser.add_argument("--break", dest="broken", action="store_true",
                         help="simulate a copy of one RTL file with a control register's reset removed")
     parser.add_argument("--idle-cycles", type=int, default=300,
@@ -184,16 +208,20 @@ def main():
             return 2
 
     results = {}
+    revision = arguments.revision
     for level in arguments.level or LEVELS:
-        say(f"== {level}{' (broken copy)' if arguments.broken else ''}")
+        say(f"== {level} revision {revision}{' (broken copy)' if arguments.broken else ''}")
+        start = time.monotonic()
         try:
-            results[level] = check_level(level, arguments.broken, arguments.timeout, arguments.idle_cycles)
+            results[level] = check_level(level, revision, arguments.broken, arguments.timeout,
+                                         arguments.idle_cycles)
         except CheckError as error:
             results[level] = ("ERROR", str(error))
-        say(f"== {level} {results[level][0]}: {results[level][1]}")
+        say(f"== {level} revision {revision} {results[level][0]}: {results[level][1]} "
+            f"({time.monotonic() - start:.0f} s)")
 
     for level, (result, detail) in results.items():
-        say(f"four_state {level}: {result} ({detail})")
+        say(f"four_state {level} revision {revision}: {result} ({detail})")
     if all(result == "PASS" for result, _ in results.values()):
         return 0
     return 1

@@ -53,10 +53,11 @@ reason = "Gray-coded FIFO pointers, each bit through a two-stage synchronizer"
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fabric_rst_n"]
-to = ["u_core_reset_sync.stage1_reg", "u_core_reset_sync.stage2_reg", "u_fabric_reset_sync.stage1_reg",
-    "u_fabric_reset_sync.stage2_reg"]
+to = ["u_core_reset_sync.other1_reg", "u_core_reset_sync.other2_reg", "u_core_reset_sync.stage1_reg",
+    "u_core_reset_sync.stage2_reg", "u_fabric_reset_sync.other1_reg", "u_fabric_reset_sync.other2_reg",
+    "u_fabric_reset_sync.stage1_reg", "u_fabric_reset_sync.stage2_reg"]
 modes = ["func"]
-reason = "either reset pin asserts both reset synchronizers at once, and each releases its domain after two edges"
+reason = "each pin clears its own domain's synchronizer and the first two stages of the other's, whose last two stages take the other pin's assertion and every release on their own clock"
 
 [[crossing]]
 scheme = "qualified"

@@ -11,6 +11,8 @@ module bfd_cluster_tb;
   localparam int STATUS_DEPTH = 4;
   localparam int CODEWORD_BYTES = 2560;
   localparam int ITERATION_CYCLES = 320;
+  localparam int OTHER_PIN_EDGES = 2;
+  localparam int RELEASE_EDGES = 4;
   localparam int STALL_LIMIT = 40000;
   localparam int ERROR_LIMIT = 20;
   localparam longint CYCLE_LIMIT = 3000000;
@@ -132,13 +134,22 @@ module bfd_cluster_tb;
   int          iteration_sum;
   real         done_time [$];
 
-  // reset state
-  bit          seen_core_reset;
-  bit          seen_fabric_reset;
-  int          core_release_edges;
-  int          fabric_release_edges;
+  // reset state of each domain, from the pins and its clock's edges
+  bit          core_in_reset;
+  bit          fabric_in_reset;
+  int          core_low_edges;
+  int          core_high_edges;
+  int          fabric_low_edges;
+  int          fabric_high_edges;
+  bit          core_opened;
+  bit          core_watch;
+  logic        core_watch_bit;
+  bit          fabric_watch;
+  logic [1:0]  fabric_watch_bits;
   int          resets_total;
   bit          beat_taken_before;
+  real         fabric_shift_ns;
+  real         phase_step_ns;
 
   // pseudo-random streams: 0 input, 1 spare, 2 test, 3 output
   function automatic int unsigned random32(input int stream);
@@ -149,6 +160,11 @@ module bfd_cluster_tb;
     x = x ^ (x << 5);
     rng_state[stream] = x;
     return x;
+  endfunction
+
+  function automatic void seed_streams(input int value);
+    for (int i = 0; i < 4; i++)
+      rng_state[i] = 32'h9E3779B9 ^ (32'(value) * 32'h85EBCA6B) ^ (32'(i + 1) * 32'hC2B2AE35);
   endfunction
 
   function automatic int random_below(input int stream, input int limit);
@@ -662,14 +678,11 @@ module bfd_cluster_tb;
     return fallback;
   endfunction
 
-  // everything inside the cluster is lost at a reset
-  function automatic void lose_all();
-    epoch++;
-    item_kind.delete();
-    item_arg.delete();
-    if (post_reset_kind >= 0)
-      push_item(post_reset_kind, post_reset_arg);
-    post_reset_kind = -1;
+  // Each domain enters reset on its own, so the sender and the receiver start
+  // again at their own domain's entry. What is inside the cluster is counted
+  // lost only once both domains are in reset, because until then the other
+  // side still hands over transfers that the bench checks.
+  function automatic void lose_inside();
     resets_total++;
     lost_total += open_codeword.num();
     open_codeword.delete();
@@ -677,6 +690,32 @@ module bfd_cluster_tb;
     open_status.delete();
     open_started.delete();
     open_data.delete();
+  endfunction
+
+  // core domain entering reset: the sender starts again with a new packet
+  function automatic void core_reset_starts();
+    core_in_reset = 1;
+    core_high_edges = 0;
+    epoch++;
+    item_kind.delete();
+    item_arg.delete();
+    if (post_reset_kind >= 0)
+      push_item(post_reset_kind, post_reset_arg);
+    post_reset_kind = -1;
+    if (config_sending || cycle - config_done_cycle < 400)
+      table_config = -1;
+    config_sending = 0;
+    cluster_config = default_config(table_config);
+    if (item_kind.size() > 0 && item_kind[0] == 1)
+      item_arg[0] = match_table(item_arg[0]);
+    if (fabric_in_reset)
+      lose_inside();
+  endfunction
+
+  // fabric domain entering reset: the receiver drops what it holds
+  function automatic void fabric_reset_starts();
+    fabric_in_reset = 1;
+    fabric_high_edges = 0;
     rx_index = 0;
     rx_known = 0;
     rx_flagged = 0;
@@ -689,12 +728,8 @@ module bfd_cluster_tb;
     status_ready_held = 1;
     out_pending = 0;
     status_pending = 0;
-    if (config_sending || cycle - config_done_cycle < 400)
-      table_config = -1;
-    config_sending = 0;
-    cluster_config = default_config(table_config);
-    if (item_kind.size() > 0 && item_kind[0] == 1)
-      item_arg[0] = match_table(item_arg[0]);
+    if (core_in_reset)
+      lose_inside();
   endfunction
 
   // distance from t to the nearest edge of a clock toggling every half period from base
@@ -711,27 +746,66 @@ module bfd_cluster_tb;
       #(0.013);
   endtask
 
-  // assert either or both reset pins for length_ns, asynchronously to both clocks
-  task automatic pulse_reset(input bit core, input bit fabric, input real length_ns);
-    avoid_edges();
-    $display("[%0.1f ns] reset: core_rst_n %0d, fabric_rst_n %0d, %0.3f ns, %0d codewords inside, %s", $realtime,
-             !core, !fabric, length_ns, open_codeword.num(),
-             rx_index > 0 ? $sformatf("output packet at beat %0d", rx_index)
-                          : rx_first_seen ? "first beat offered" : "no beat offered");
+  // Assert one or both pins now. A domain's own pin drops its handshake at
+  // once, and the other domain's handshake must hold until that domain's
+  // next rising edge, which the watchers below check.
+  task automatic assert_pins(input bit core, input bit fabric);
+    if (core && !fabric && !fabric_in_reset) begin
+      fabric_watch = 1;
+      fabric_watch_bits = {out_tvalid, status_valid};
+    end
+    if (fabric && !core && !core_in_reset) begin
+      core_watch = 1;
+      core_watch_bit = in_tready;
+    end
     if (core)
       core_rst_n = 1'b0;
     if (fabric)
       fabric_rst_n = 1'b0;
-    lose_all();
+    if (core && !core_in_reset)
+      core_reset_starts();
+    if (fabric && !fabric_in_reset)
+      fabric_reset_starts();
     #(0.002);
-    if (in_tready !== 1'b0 || out_tvalid !== 1'b0 || status_valid !== 1'b0)
-      fail($sformatf("handshake not dropped as reset was asserted: in_tready %b out_tvalid %b status_valid %b",
-                     in_tready, out_tvalid, status_valid));
+    if (core && in_tready !== 1'b0)
+      fail($sformatf("in_tready %b 2 ps after core_rst_n fell", in_tready));
+    if (fabric && (out_tvalid !== 1'b0 || status_valid !== 1'b0))
+      fail($sformatf("out_tvalid %b status_valid %b 2 ps after fabric_rst_n fell", out_tvalid, status_valid));
+  endtask
+
+  function automatic string reset_scene();
+    return $sformatf("%0d codewords inside, %s", open_codeword.num(),
+                     rx_index > 0 ? $sformatf("output packet at beat %0d", rx_index)
+                                  : rx_first_seen ? "first beat offered" : "no beat offered");
+  endfunction
+
+  // assert either or both reset pins for length_ns, asynchronously to both clocks
+  task automatic pulse_reset(input bit core, input bit fabric, input real length_ns);
+    avoid_edges();
+    $display("[%0.1f ns] reset: core_rst_n %0d, fabric_rst_n %0d, %0.3f ns, %s", $realtime, !core, !fabric, length_ns,
+             reset_scene());
+    assert_pins(core, fabric);
+
+    // move the fabric clock's phase while both domains are held by their own pins
+    if (core && fabric && phase_step_ns > 0.0) begin
+      fabric_shift_ns = phase_step_ns;
+      phase_step_ns = 0.0;
+    end
     #(length_ns - 0.002);
     avoid_edges();
     core_rst_n = 1'b1;
     fabric_rst_n = 1'b1;
   endtask
+
+  // handshake of the other domain, from a pin's fall to that domain's next edge
+  always @(in_tready)
+    if (core_watch && core_rst_n === 1'b1)
+      fail($sformatf("in_tready went %b after fabric_rst_n fell, before the next core_clk edge", in_tready));
+
+  always @(out_tvalid or status_valid)
+    if (fabric_watch && fabric_rst_n === 1'b1)
+      fail($sformatf("out_tvalid went %b, status_valid %b after core_rst_n fell, before the next fabric_clk edge",
+                     out_tvalid, status_valid));
 
   // core side: in_tready against the reset rules
   always @(posedge core_clk) begin
@@ -746,19 +820,45 @@ module bfd_cluster_tb;
       beat_taken_before = 0;
     end
 
-    if (core_rst_n !== 1'b1 || fabric_rst_n !== 1'b1) begin
-      seen_core_reset = 1;
-      core_release_edges = 0;
+    // first edge after fabric_rst_n fell
+    if (core_watch && in_tready !== core_watch_bit)
+      fail($sformatf("in_tready %b at the first core_clk edge after fabric_rst_n fell, %b before", in_tready,
+                     core_watch_bit));
+    core_watch = 0;
+
+    // closed in reset, open in the cycle after it ends
+    if (core_in_reset || core_rst_n !== 1'b1) begin
       if (in_tready !== 1'b0)
-        fail($sformatf("in_tready %b during reset", in_tready));
-    end else if (seen_core_reset) begin
-      core_release_edges++;
-      if (core_release_edges <= 2 && in_tready !== 1'b0)
-        fail($sformatf("in_tready %b in core cycle %0d after reset", in_tready, core_release_edges));
-      else if (core_release_edges == 3 && in_tready !== 1'b1)
+        fail($sformatf("in_tready %b while the core domain is in reset%s", in_tready,
+                       in_tvalid === 1'b1 ? ", beat taken" : ""));
+    end else if (core_opened) begin
+      if (in_tready !== 1'b1)
         fail($sformatf("in_tready %b in the first core cycle after reset ends", in_tready));
-      else if ($isunknown(in_tready))
-        fail("in_tready unknown");
+    end else if ($isunknown(in_tready)) begin
+      fail("in_tready unknown");
+    end
+    core_opened = 0;
+
+    // count the edges after fabric_rst_n fell, or after both pins are high
+    if (core_rst_n !== 1'b1) begin
+      if (!core_in_reset)
+        core_reset_starts();
+      core_low_edges = 0;
+      core_high_edges = 0;
+    end else if (fabric_rst_n !== 1'b1) begin
+      core_high_edges = 0;
+      core_low_edges++;
+      if (core_low_edges == OTHER_PIN_EDGES && !core_in_reset)
+        core_reset_starts();
+    end else begin
+      core_low_edges = 0;
+      if (core_in_reset) begin
+        core_high_edges++;
+        if (core_high_edges == RELEASE_EDGES) begin
+          core_in_reset = 0;
+          core_opened = 1;
+        end
+      end
     end
   end
 
@@ -910,45 +1010,63 @@ module bfd_cluster_tb;
 
   always @(posedge fabric_clk) begin
     fabric_cycle = fabric_cycle + 1;
-    if (core_rst_n !== 1'b1 || fabric_rst_n !== 1'b1) begin
-      seen_fabric_reset = 1;
-      fabric_release_edges = 0;
+
+    // first edge after core_rst_n fell
+    if (fabric_watch && {out_tvalid, status_valid} !== fabric_watch_bits)
+      fail($sformatf("out_tvalid %b status_valid %b at the first fabric_clk edge after core_rst_n fell, %b %b before",
+                     out_tvalid, status_valid, fabric_watch_bits[1], fabric_watch_bits[0]));
+    fabric_watch = 0;
+
+    if (fabric_in_reset || fabric_rst_n !== 1'b1) begin
       if (out_tvalid !== 1'b0 || status_valid !== 1'b0)
-        fail($sformatf("out_tvalid %b status_valid %b during reset", out_tvalid, status_valid));
-      next_ready();
-    end else if (seen_fabric_reset) begin
-      fabric_release_edges++;
-      if ($isunknown({out_tvalid, status_valid})) begin
-        fail($sformatf("unknown handshake: out_tvalid %b status_valid %b", out_tvalid, status_valid));
-      end else if (fabric_release_edges <= 2 && (out_tvalid !== 1'b0 || status_valid !== 1'b0)) begin
-        fail($sformatf("out_tvalid %b status_valid %b in fabric cycle %0d after reset", out_tvalid, status_valid,
-                       fabric_release_edges));
-      end else begin
-        // held until taken
-        if (out_pending && (out_tvalid !== 1'b1 || {out_tlast, out_tuser, out_tdata} !== out_pending_bits))
-          fail($sformatf("output beat dropped or changed before it was taken (tag %h)", out_pending_bits[271:256]));
-        if (status_pending && (status_valid !== 1'b1 || status_data !== status_pending_bits))
-          fail($sformatf("status word %h dropped or changed before it was taken", status_pending_bits));
+        fail($sformatf("out_tvalid %b status_valid %b while the fabric domain is in reset", out_tvalid, status_valid));
+    end else if ($isunknown({out_tvalid, status_valid})) begin
+      fail($sformatf("unknown handshake: out_tvalid %b status_valid %b", out_tvalid, status_valid));
+    end else begin
+      // held until taken
+      if (out_pending && (out_tvalid !== 1'b1 || {out_tlast, out_tuser, out_tdata} !== out_pending_bits))
+        fail($sformatf("output beat dropped or changed before it was taken (tag %h)", out_pending_bits[271:256]));
+      if (status_pending && (status_valid !== 1'b1 || status_data !== status_pending_bits))
+        fail($sformatf("status word %h dropped or changed before it was taken", status_pending_bits));
 
-        if (status_valid === 1'b1 && status_ready === 1'b1)
-          take_status();
+      if (status_valid === 1'b1 && status_ready === 1'b1)
+        take_status();
 
-        // status leads data
-        if (out_tvalid === 1'b1 && rx_index == 0 && !rx_first_seen) begin
-          rx_first_seen = 1;
-          if (status_ready_held && open_codeword.exists(int'(out_tuser)) && !open_status[int'(out_tuser)])
-            fail($sformatf("first beat of tag %h before its status word", out_tuser));
-        end
-
-        if (out_tvalid === 1'b1 && out_tready === 1'b1)
-          take_beat();
-        out_pending = out_tvalid === 1'b1 && out_tready !== 1'b1;
-        out_pending_bits = {out_tlast, out_tuser, out_tdata};
-        status_pending = status_valid === 1'b1 && status_ready !== 1'b1;
-        status_pending_bits = status_data;
+      // status leads data
+      if (out_tvalid === 1'b1 && rx_index == 0 && !rx_first_seen) begin
+        rx_first_seen = 1;
+        if (status_ready_held && open_codeword.exists(int'(out_tuser)) && !open_status[int'(out_tuser)])
+          fail($sformatf("first beat of tag %h before its status word", out_tuser));
       end
-      next_ready();
+
+      if (out_tvalid === 1'b1 && out_tready === 1'b1)
+        take_beat();
+      out_pending = out_tvalid === 1'b1 && out_tready !== 1'b1;
+      out_pending_bits = {out_tlast, out_tuser, out_tdata};
+      status_pending = status_valid === 1'b1 && status_ready !== 1'b1;
+      status_pending_bits = status_data;
     end
+
+    // count the edges after core_rst_n fell, or after both pins are high
+    if (fabric_rst_n !== 1'b1) begin
+      if (!fabric_in_reset)
+        fabric_reset_starts();
+      fabric_low_edges = 0;
+      fabric_high_edges = 0;
+    end else if (core_rst_n !== 1'b1) begin
+      fabric_high_edges = 0;
+      fabric_low_edges++;
+      if (fabric_low_edges == OTHER_PIN_EDGES && !fabric_in_reset)
+        fabric_reset_starts();
+    end else begin
+      fabric_low_edges = 0;
+      if (fabric_in_reset) begin
+        fabric_high_edges++;
+        if (fabric_high_edges == RELEASE_EDGES)
+          fabric_in_reset = 0;
+      end
+    end
+    next_ready();
   end
 
   // watchdog
@@ -1329,18 +1447,11 @@ module bfd_cluster_tb;
     avoid_edges();
     $display("[%0.1f ns] reset: %s first, the other %0.3f ns later, %0d codewords inside", $realtime,
              core_first ? "core_rst_n" : "fabric_rst_n", stagger, open_codeword.num());
-    if (core_first)
-      core_rst_n = 1'b0;
-    else
-      fabric_rst_n = 1'b0;
-    lose_all();
-    #(stagger);
+    assert_pins(core_first, !core_first);
+    #(stagger - 0.002);
     avoid_edges();
-    if (core_first)
-      fabric_rst_n = 1'b0;
-    else
-      core_rst_n = 1'b0;
-    #(reset_min_ns / 2.0);
+    assert_pins(!core_first, core_first);
+    #(reset_min_ns / 2.0 - 0.002);
     avoid_edges();
     if (core_first)
       core_rst_n = 1'b1;
@@ -1364,7 +1475,19 @@ module bfd_cluster_tb;
       if (iterations_of(codeword) <= 10)
         pool.push_back(codeword);
 
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 8; round++) begin
+
+      // Rounds 4 to 7 run under the next seed, with the fabric clock moved to
+      // that seed's phase during their first reset, as a run of their own would.
+      if (round == 4) begin
+        real phase;
+        seed_streams(seed + 1);
+        phase = fabric_period_ns * real'(random_below(2, 1000)) / 1000.0;
+        phase_step_ns = phase - (fabric_phase_ns - fabric_period_ns * $floor(fabric_phase_ns / fabric_period_ns));
+        if (phase_step_ns <= 0.0)
+          phase_step_ns += fabric_period_ns;
+        $display("[%0.1f ns] seed %0d from here, fabric clock phase %0.3f ns", $realtime, seed + 1, phase);
+      end
       ready_mode = 1;
       in_gap_pct = random_below(2, 40);
       noisy_tuser = 1;
@@ -1373,11 +1496,11 @@ module bfd_cluster_tb;
       wait_core(1500 + random_below(2, 3000));
       post_reset_kind = 1;
       post_reset_arg = set_codeword0[sets[0]] + random_below(2, set_codewords[sets[0]]);
-      if (round < 2) begin
+      if (round % 4 < 2) begin
         $display("[%0.1f ns] round %0d: both resets together", $realtime, round);
         pulse_reset(1, 1, reset_min_ns + 0.02);
       end else begin
-        overlap_reset(round == 2, reset_min_ns / 2.0 + real'(random_below(2, 1000)) / 1000.0 * reset_min_ns);
+        overlap_reset(round % 4 == 2, reset_min_ns / 2.0 + real'(random_below(2, 1000)) / 1000.0 * reset_min_ns);
       end
       ready_mode = 0;
       in_gap_pct = 0;
@@ -1428,6 +1551,119 @@ module bfd_cluster_tb;
     push_item(0, clean);
     push_item(0, set_codeword0[set]);
     wait_idle();
+  endtask
+
+  // each pin alone, asserted at set points of the other domain's clock cycle
+  task automatic test_reset_phase();
+    int         set;
+    int         clean;
+    int         waited;
+    bit         held;
+    real        offsets [4];
+    real        start;
+    logic [1:0] offered;
+    load_set("workload", set);
+    clean = clean_copy(set_codeword0[set]);
+    push_item(3, set_config0[set]);
+    wait_idle();
+
+    // core_rst_n 100 to 250 ps after a falling edge of fabric_clk, with both
+    // links ready and a status word or a packet's beat on offer, or with both
+    // held low so that both valid outputs must stay high until the reset
+    offsets = '{0.100, 0.150, 0.200, 0.225};
+    for (int round = 0; round < 8; round++) begin
+      held = round % 2 == 1;
+      for (int k = 0; k < 3; k++)
+        push_item(0, clean);
+      out_hold = held;
+      status_hold = held;
+      waited = 0;
+      do begin
+        @(negedge fabric_clk);
+        waited++;
+      end while (waited < 5000 && !(held ? out_tvalid === 1'b1 && status_valid === 1'b1 && out_tready === 1'b0
+                                           && status_ready === 1'b0
+                                         : out_tready === 1'b1 && status_ready === 1'b1
+                                           && (round % 4 == 0 ? status_valid === 1'b1
+                                                              : out_tvalid === 1'b1 && rx_index > 0)));
+      if (waited == 5000) begin
+        fail("no output beat or status word offered for 5000 fabric cycles");
+        return;
+      end
+      #(offsets[round / 2] * period_ns);
+      avoid_edges();
+      offered = {out_tvalid, status_valid};
+      $display("[%0.1f ns] round %0d: core_rst_n alone, %0.0f ps after a falling edge of fabric_clk, out_tvalid %b status_valid %b, links %s, %s",
+               $realtime, round, 1000.0 * edge_distance($realtime, fabric_phase_ns, fabric_period_ns / 2.0),
+               offered[1], offered[0], held ? "held" : "ready", reset_scene());
+      post_reset_kind = 1;
+      post_reset_arg = clean;
+      start = $realtime;
+      assert_pins(1, 0);
+
+      // the links close at the edge that the interface gives
+      for (int edge_count = 1; edge_count <= OTHER_PIN_EDGES; edge_count++) begin
+        @(posedge fabric_clk);
+        if (held && {out_tvalid, status_valid} !== 2'b11)
+          fail($sformatf("out_tvalid %b status_valid %b at fabric_clk edge %0d after core_rst_n fell, links held",
+                         out_tvalid, status_valid, edge_count));
+      end
+      #(0.002);
+      if (out_tvalid !== 1'b0 || status_valid !== 1'b0)
+        fail($sformatf("out_tvalid %b status_valid %b after fabric_clk edge %0d after core_rst_n fell", out_tvalid,
+                       status_valid, OTHER_PIN_EDGES));
+
+      // links ready for the rest of the reset
+      out_hold = 0;
+      status_hold = 0;
+      #(start + reset_min_ns + 0.02 - $realtime);
+      avoid_edges();
+      core_rst_n = 1'b1;
+      wait_idle();
+    end
+
+    // fabric_rst_n in the low phase of core_clk, with in_tready high and no
+    // beat offered while a result leaves
+    offsets = '{0.100, 0.200, 0.300, 0.400};
+    for (int round = 0; round < 4; round++) begin
+      push_item(0, clean);
+      push_item(0, clean);
+      waited = 0;
+      while (waited < 5000 && !(item_kind.size() == 0 && driver_busy == 0 && rx_index > 0)) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      do begin
+        @(negedge core_clk);
+        waited++;
+      end while (waited < 5000 && !(in_tready === 1'b1 && in_tvalid === 1'b0));
+      if (waited >= 5000) begin
+        fail("input not idle with a result leaving within 5000 core cycles");
+        return;
+      end
+      #(offsets[round] * period_ns);
+      avoid_edges();
+      $display("[%0.1f ns] round %0d: fabric_rst_n alone, %0.0f ps after a falling edge of core_clk, out_tvalid %b status_valid %b, %s",
+               $realtime, round + 8, 1000.0 * ($realtime - period_ns * $floor($realtime / period_ns)), out_tvalid,
+               status_valid, reset_scene());
+      post_reset_kind = 1;
+      post_reset_arg = clean;
+      start = $realtime;
+      assert_pins(0, 1);
+      for (int edge_count = 1; edge_count <= OTHER_PIN_EDGES; edge_count++) begin
+        @(posedge core_clk);
+        if (in_tready !== 1'b1)
+          fail($sformatf("in_tready %b at core_clk edge %0d after fabric_rst_n fell, no beat offered", in_tready,
+                         edge_count));
+      end
+      #(0.002);
+      if (in_tready !== 1'b0)
+        fail($sformatf("in_tready %b after core_clk edge %0d after fabric_rst_n fell", in_tready, OTHER_PIN_EDGES));
+      #(start + reset_min_ns + 0.02 - $realtime);
+      avoid_edges();
+      fabric_rst_n = 1'b1;
+      wait_idle();
+    end
   endtask
 
   initial begin
@@ -1484,10 +1720,19 @@ module bfd_cluster_tb;
     status_pending_bits = '0;
     completed = 0;
     iteration_sum = 0;
-    seen_core_reset = 0;
-    seen_fabric_reset = 0;
-    core_release_edges = 0;
-    fabric_release_edges = 0;
+    core_in_reset = 1;
+    fabric_in_reset = 1;
+    core_low_edges = 0;
+    core_high_edges = 0;
+    fabric_low_edges = 0;
+    fabric_high_edges = 0;
+    core_opened = 0;
+    core_watch = 0;
+    core_watch_bit = 1'b0;
+    fabric_watch = 0;
+    fabric_watch_bits = 2'b0;
+    fabric_shift_ns = 0.0;
+    phase_step_ns = 0.0;
     resets_total = 0;
     beat_taken_before = 0;
 
@@ -1501,11 +1746,10 @@ module bfd_cluster_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
-    for (int i = 0; i < 4; i++)
-      rng_state[i] = 32'h9E3779B9 ^ (32'(seed) * 32'h85EBCA6B) ^ (32'(i + 1) * 32'hC2B2AE35);
+    seed_streams(seed);
     fabric_period_ns = 1.25 * period_ns;
     fabric_phase_ns = fabric_period_ns * real'(random_below(2, 1000)) / 1000.0;
-    reset_min_ns = 8.0 * fabric_period_ns;
+    reset_min_ns = 4.0 * fabric_period_ns > 10.0 ? 4.0 * fabric_period_ns : 10.0;
     core_skew_ns = 0.2 * period_ns;
     fabric_skew_ns = 0.2 * fabric_period_ns;
     $display("[0.0 ns] cluster bench: test %s, seed %0d, core period %0.3f ns, fabric period %0.3f ns", test_name,
@@ -1515,7 +1759,16 @@ module bfd_cluster_tb;
       forever #(period_ns / 2.0) core_clk = ~core_clk;
       begin
         #(fabric_phase_ns);
-        forever #(fabric_period_ns / 2.0) fabric_clk = ~fabric_clk;
+        forever begin
+          #(fabric_period_ns / 2.0) fabric_clk = ~fabric_clk;
+
+          // stretch one low phase to move the clock's phase
+          if (!fabric_clk && fabric_shift_ns > 0.0) begin
+            #(fabric_shift_ns);
+            fabric_phase_ns = fabric_phase_ns + fabric_shift_ns;
+            fabric_shift_ns = 0.0;
+          end
+        end
       end
       driver();
       apply_ready();
@@ -1552,6 +1805,7 @@ module bfd_cluster_tb;
       "reset_fabric": test_resets(0, 1);
       "reset_both": test_reset_both();
       "reset_sweep": test_reset_sweep();
+      "reset_phase": test_reset_phase();
       default: fail({"unknown test ", test_name});
     endcase
     if (completed == 0)

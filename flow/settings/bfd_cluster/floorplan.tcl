@@ -19,5 +19,3 @@ set margin_blocked_layers {M2 M3 M4 M5 M6}
 set pin_keepout 6.0
 # sites of padding on each side of every cell at global placement
 set place_padding 1
-# cells placed in the middle channel, by the net that they drive
-set centre_nets {reset_request_n}

@@ -8,6 +8,13 @@ set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 # Tie cells that get one a load: the top's one tie cell drove 164 loads across the cluster (6.6 ns of slew).
 set tie_ports {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H}
 set repair_design_args {}
+# Each reset pin with the ports of the other clock, which it must reach only through a register on that clock
+# (placement checks)
+set reset_domains {
+    core_rst_n {out_tdata* out_tvalid out_tlast out_tuser* status_data* status_valid scan_out[8]}
+    fabric_rst_n {in_tready scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+        scan_out[7]}
+}
 
 # wires across the engines
 # A net between neighbouring channels crosses an engine on M6 with no room for a repeater. On the last layout such

@@ -128,7 +128,7 @@ Unless a row names a later run, the figures come from the last whole runs.
 | cluster clocks | 1.0 ns core, 1.25 ns fabric | extracted final layout: setup +8.6 ps at SS, hold +4.9 ps at FF; flat with the engines, every register clocked: setup +8.6 ps at SS and hold +3.0 ps at FF in both modes | third whole `signoff run`, `scripts/flat_timing.py`, `runs/cluster-closure.rst` |
 | cluster sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks pass; open: routing (10 rule violations, 0 shorts), DRC, slew at the crossings' far ends, IR drop | third whole `signoff run`, `runs/cluster-closure.rst` |
 | cluster DRC, LVS, IR drop | clean, 1.5% | DRC: 9 corner-spacing markers (M3.S.6 8, M2.S.6 1) on the 487 of 2,431 windows drawn; LVS: 0 shorts; IR 2.41% on VDD with each engine at its own run's 54.43 mW (estimate: typical-only SRAM views) | third whole `signoff run`, `runs/cluster-closure.rst` |
-| throughput, 64 lanes | 13,000 MB/s at a mean of at least 4 iterations | 13,288 MB/s at 4.16 iterations | cluster bench `test=workload` |
+| throughput, 64 lanes | 13,000 MB/s at a mean of four iterations | 13,288 MB/s at 4.16 iterations | cluster bench `test=workload` |
 | throughput, revision B | (early stop) | 14,610 MB/s at 4.16 iterations | revision B's cluster bench `test=workload` |
 | engine size | 52,000 cells at most (twice the plan) | 41,207 synthesized (40,703 in the last whole run) | `runs/engine-closure.rst` |
 | cluster size | 22,000 cells of its own (sign-off allows 1.5 times in synthesis) | 23,441 synthesized | cluster placement, `runs/cluster-place.rst` |
