@@ -8,7 +8,8 @@ CHECK := $(BUILD)/check
 
 # Three lanes run side by side and share CHECK_THREADS threads. The cluster's function run, the longest check, has a
 # lane of its own. The engine's function run, the model's self-test, the four-state simulations of revisions A and B
-# and the cluster's early run take the second lane, and the engine's flow, its targets and its early run the third.
+# and the cluster's early run take the second lane, and the engine's flow, its targets, its early run and the
+# placement checks' test the third.
 # Each of these two lanes gets a quarter of the threads (one below eight), and the cluster's run the rest. Order-only
 # prerequisites keep each lane in order, and make -j 3 runs three jobs at most, so no more than CHECK_THREADS threads
 # are busy. The four-state simulations and the copy of revision B's RTL that they read use one thread.
@@ -34,7 +35,7 @@ check:
 	@start=$$(date +%s); $(MAKE) -j 3 check-lanes && echo "== all checks passed in $$(( $$(date +%s) - start )) s"
 
 check-lanes: check-function-cluster check-function-engine check-engine-flow check-model check-four-state \
-    check-four-state-revb check-targets check-early
+    check-four-state-revb check-targets check-early check-test
 
 # lane 1
 check-function-cluster:
@@ -60,7 +61,8 @@ check-early-cluster: $(CLUSTER)/1_synth.v | check-four-state-revb
 	    --out $(CHECK)/cluster_early)
 
 # lane 3
-check-engine-flow check-targets check-early-engine: OPENROAD = openroad -no_init -no_splash -exit -threads $(LANE_JOBS)
+check-engine-flow check-targets check-early-engine check-test: \
+    OPENROAD = openroad -no_init -no_splash -exit -threads $(LANE_JOBS)
 
 check-engine-flow: $(ENGINE)/3_gpl.odb
 
@@ -70,6 +72,9 @@ check-targets: $(ENGINE)/3_gpl.odb
 check-early-engine: $(ENGINE)/3_gpl.odb | check-targets
 	$(call timed,$@,signoff run signoff/bfd_engine.toml --early $(ENGINE)/3_gpl.odb -j $(LANE_JOBS) \
 	    --out $(CHECK)/engine_early)
+
+# the placement checks' test (Makefile), each check seen to fail on a broken copy of the placed engine
+check-test: | check-early-engine
 
 check-function: check-function-engine check-function-cluster
 check-early: check-early-engine check-early-cluster
