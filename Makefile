@@ -133,6 +133,7 @@ clean-cluster:
 FORCE:
 include flow/backend.mk
 include flow/check.mk
-include flow/signoff.mk
+# revision B's build folders are named there, and the sign-off targets need them in their prerequisites
 include flow/revb.mk
+include flow/signoff.mk
 include flow/handoff.mk
