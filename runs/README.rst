@@ -114,4 +114,5 @@ cluster-closure            route piece 2 (iterations 3 and 4)    n/a      n/a   
 cluster-closure            ECO stage, extracted, SS setup        5.1      0        n/a       n/a      8     n/a
 cluster-closure            hold ECO, 1 cell, 13 nets routed      6.7      0        5.1       n/a      0     n/a
 cluster-closure            clean-up route, sweep for markers     n/a      n/a      n/a       n/a      209   n/a
+reset-domains              global route, pins on their own clock -7.3     -24.1    8.3       0        n/a   n/a
 ========================== ===================================== ======== ======== ========= ======== ===== ==========

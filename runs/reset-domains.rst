@@ -49,6 +49,26 @@ The early sign-off run on the new synthesized netlist passes its lock,
 constrained, exceptions and sdc checks (SIGNOFF PARTIAL, as an early run
 is).
 
+Bench
+-----
+
+The cluster bench's new ``reset_phase`` run asserts each pin alone between
+100 and 400 ps into the low phase of the other clock and fails on the earlier
+RTL:
+
+.. code-block:: text
+
+   ERROR [32.5 ns, core cycle 33] in_tready 1 while the core domain is in reset
+   ERROR [659.9 ns, core cycle 660] out_tvalid went 0, status_valid 0 after
+       core_rst_n fell, before the next fabric_clk edge
+
+On the new RTL the sign-off command's design, bench, coverage and mutants
+checks pass (12 of 12 runs, 28 of 30 mutants caught with the two survivors
+known before, lines 100% and branches 99.6%), and revision B's bench passes
+with its patch regenerated. ``make check`` passed from a clean clone in 947 s
+with the placement checks' test in its third lane (6 of 6 broken copies
+caught).
+
 Layout
 ------
 
@@ -71,3 +91,30 @@ drop estimate, worst cell          9.00 mV      9.00 mV
 The worst setup paths are ``in_tdata`` inputs into the dispatch's beat
 register, as on earlier layouts, where the ECO stage after routing works on
 extracted parasitics.
+
+Times from an empty build
+-------------------------
+
+The machine was replaced before this run, so both levels were built again
+from an empty folder. The engine repeats its eleventh whole run's figures
+exactly (setup +50.4 ps at SS, hold +5.2 ps at FF, extracted) and draws the
+same layout picture. Its stage times, with the cluster's stages running
+beside it on the same 15 cores:
+
+================================== ============
+engine stage                       seconds
+================================== ============
+synthesis                          150
+global placement                   414
+clock tree                         389
+global route with repair           401
+detailed route                     8,334
+slew ECO, scratch route            2,667
+clean-up route                     3,849
+final, extraction, timing, views   486
+================================== ============
+
+The cluster's stages took 53 s for synthesis, 265 s for global placement,
+615 s for placement, 369 s for the clock tree and 560 s for global route.
+Its first route piece was paused for 51 minutes while CI and the engine's
+ECO stages ran, and was still running when this record was written.

@@ -68,17 +68,22 @@ pass).
   (`flow/crossing_lanes.tcl`), and at global route 31 crossing routes
   leave their pins by more than 10 um (from 1,161) and one crossing net
   estimates over 256 ps (worst 258.6 ps, against 408.1 ps extracted on the
-  third layout). `make cluster-grt-reports` writes these figures. Its
-  detailed route ended at iteration 4 with 8 router markers, all in the
-  collector's span, in 15,212 s on twelve threads (52 markers in 32,429 s
-  on eight before). Extracted, it has no slew or capacitance violator at SS
-  in the flow's own check (93 before), and setup at SS is +5.1 ps after 583
-  cells were made one flavour faster. The hold ECO needed one slower
-  flip-flop and no hold cell (hold +5.1 ps at FF) and routed the 13 nets
-  of the route's last markers alone. A new clean-up route after it (as the
-  engine has) swept 209 Metal-spacing markers in a fresh router session;
-  its repair, the final database and sign-off have not run yet, so the
-  figures in the table below are still the third layout's.
+  third layout). `make cluster-grt-reports` writes these figures. That
+  layout's detailed route ended at iteration 4 with 8 router markers, all
+  in the collector's span, in 15,212 s on twelve threads (52 markers in
+  32,429 s on eight before); extracted, it had no slew or capacitance
+  violator at SS in the flow's own check, and its hold ECO routed the last
+  markers' nets alone. Its clean-up route, final database and sign-off did
+  not run, and its build was lost with the machine.
+  Since then each reset pin reaches the other clock domain only through that
+  domain's synchronizer, on its own clock (`runs/reset-domains.rst`), which
+  changes the cluster's netlist. The cluster is being laid out again from
+  its synthesis on the fourth layout's floorplan, grid, keep-out and lanes:
+  at global route setup is -7.3 ps at SS (input ports into the dispatch,
+  which the ECO stage after routing works on), hold +8.3 ps at FF, no
+  overflow, and the drop estimate is unchanged. Its detailed route was
+  running at the end of this stop, so the figures in the table below are
+  still the third layout's, on the earlier reset synchronizers.
 * Revision B (early stop in every engine, read-refresh status bit at the top)
   is specified, modelled and patched (`eco/`), and its benches pass on both
   levels. Its ECO stages edit and place the routed revision-A databases
@@ -111,8 +116,11 @@ The cluster's last whole run is its third (SIGNOFF FAIL, 24 checks pass,
 `runs/cluster-closure.rst`); its first is in `runs/full-pass.rst`.
 
 The RTL is frozen at commit 4d0e08a ("Reset the FIFOs' write sides from the
-collector's staged reset"). Since then one change has gone in, with its
-reason from the path report: the write-pass register in each bank.
+collector's staged reset"). Since then two changes have gone in, each with
+its reason: the write-pass register in each bank (from the path report), and
+reset synchronizers that take each domain's pin into the other domain on
+that domain's clock (a pin of one domain changed the other domain's
+handshake outputs between that domain's clock edges).
 
 ## Targets and results
 
@@ -150,12 +158,14 @@ The checks that run on every landing are
 
 which runs the model's self-test, the sign-off command's function checks
 (design, bench, coverage and mutants) at both levels, the four-state Icarus
-simulation of both levels, the engine's flow
-through global placement with its floorplan and scan targets, and the early
-constraint checks at both levels. They run in three lanes side by side, which
+simulation of both levels in both revisions, the engine's flow through
+global placement with its floorplan and scan targets, the test that sees
+each placement check fail on a broken copy, and the early constraint checks
+at both levels. They run in three lanes side by side, which
 share `CHECK_THREADS` threads (8 unless you set it): the cluster's function
 checks in the first, the engine's function checks and the short checks in the
-second, and the engine's flow with its targets and early checks in the third.
+second, and the engine's flow with its targets, early checks and the
+placement checks' test in the third.
 
     make signoff
 
@@ -184,15 +194,14 @@ Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode) into
 `build/handoff/LEVEL/A/` and `build/handoff/LEVEL/B/`, each with a
 `MANIFEST`. It reads the final layouts as files and stops, naming the target
 that builds them, where one is missing; `doc/integration.rst` describes the
-views. At the last commit all four final layouts exist; `make
-handoff-cluster-a`, `handoff-cluster-b` and `handoff-engine-b` collected 9
-files each, and the cluster's views carry the misses listed above.
+views. The cluster's views were last collected from its third whole run's
+layout, 9 files for each revision, and carried the misses listed above.
 
 The project's own checks:
 
 | script | checks |
 |---|---|
-| `scripts/four_state.py` | a four-state Icarus simulation of each level's RTL, in which no control output may be unknown after reset |
+| `scripts/four_state.py` | a four-state Icarus simulation of each level's RTL in each revision (`--revision B` reads revision B's patched copy), in which no control output may be unknown after reset; both levels pass in both revisions |
 | `scripts/scan_shift.py` | shifts a pattern through every scan chain of each level's final netlist |
 | `scripts/flat_timing.py` | times the cluster flat with its eight engines, each netlist with its own parasitics and every clock gate passing the clock, in each mode at each corner, and fails on negative slack or on a register clock pin without a clock |
 | `flow/check_targets.tcl` | utilization, channel widths, pin edges, macro orientation, SLVT share, routing layers and scan chains on each final database |
