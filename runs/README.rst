@@ -115,4 +115,5 @@ cluster-closure            ECO stage, extracted, SS setup        5.1      0     
 cluster-closure            hold ECO, 1 cell, 13 nets routed      6.7      0        5.1       n/a      0     n/a
 cluster-closure            clean-up route, sweep for markers     n/a      n/a      n/a       n/a      209   n/a
 reset-domains              global route, pins on their own clock -7.3     -24.1    8.3       0        n/a   n/a
+reset-domains              engine whole sign-off (12th), PASS    50.4     0        5.2       0        n/a   6,548
 ========================== ===================================== ======== ======== ========= ======== ===== ==========

@@ -98,7 +98,9 @@ Times from an empty build
 The machine was replaced before this run, so both levels were built again
 from an empty folder. The engine repeats its eleventh whole run's figures
 exactly (setup +50.4 ps at SS, hold +5.2 ps at FF, extracted) and draws the
-same layout picture. Its stage times, with the cluster's stages running
+same layout picture. Its twelfth whole sign-off run, on that build, gives
+SIGNOFF PASS (29 checks pass, 5 not applicable, 54.433 mW estimated with
+typical-only SRAM views). Its stage times, with the cluster's stages running
 beside it on the same 15 cores:
 
 ================================== ============
