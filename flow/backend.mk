@@ -191,10 +191,18 @@ $(eval $(call stage,bfd_cluster,5_clean,5_clean.odb,\
     $(CLUSTER)/5_hold.odb flow/eco_clean.tcl flow/droute.tcl $(CLUSTER_VIEWS) \
     flow/settings/bfd_cluster/design.tcl flow/settings/bfd_cluster/route.tcl flow/settings/bfd_cluster/eco.tcl,\
     BLOCK_VIEW=final ECO_CLEAN_INPUT=5_hold ECO_CLEAN_STAGE=5_clean $(BACKEND_OPENROAD) flow/eco_clean.tcl))
+# The database that the cluster's final layout is made from: the hold ECO's (5_hold), or with
+# CLUSTER_FINISH_INPUT=5_clean the clean-up route's. On the cluster the clean-up route's first sweep, in a fresh
+# router session, counts a few hundred markers across the die where the route ended with a handful, and each repair
+# iteration over that many markers visits the whole die for an hour or more, so the default leaves it out and
+# sign-off's routing check judges the hold ECO's database.
+CLUSTER_FINISH_INPUT ?= 5_hold
+.PHONY: cluster-clean
+cluster-clean: $(CLUSTER)/5_clean.odb
 $(eval $(call stage,bfd_cluster,6_final,6_final.gds,\
-    $(CLUSTER)/5_clean.odb $(ENGINE)/6_final.gds $(ENGINE)/bfd_engine.lef flow/finish.tcl \
+    $(CLUSTER)/$(CLUSTER_FINISH_INPUT).odb $(ENGINE)/6_final.gds $(ENGINE)/bfd_engine.lef flow/finish.tcl \
     flow/settings/bfd_cluster/design.tcl flow/settings/bfd_cluster/route.tcl,\
-    BLOCK_VIEW=final FINISH_DATABASE=5_clean.odb $(BACKEND_OPENROAD) flow/finish.tcl))
+    BLOCK_VIEW=final FINISH_DATABASE=$(CLUSTER_FINISH_INPUT).odb $(BACKEND_OPENROAD) flow/finish.tcl))
 $(CLUSTER)/6_final.odb $(CLUSTER)/6_final.def $(CLUSTER)/6_final.v: $(CLUSTER)/6_final.gds ;
 $(eval $(call stage,bfd_cluster,6_spef,6_final.spef,\
     $(CLUSTER)/6_final.odb flow/extract.tcl flow/settings/bfd_cluster/design.tcl,\

@@ -116,4 +116,7 @@ cluster-closure            hold ECO, 1 cell, 13 nets routed      6.7      0     
 cluster-closure            clean-up route, sweep for markers     n/a      n/a      n/a       n/a      209   n/a
 reset-domains              global route, pins on their own clock -7.3     -24.1    8.3       0        n/a   n/a
 reset-domains              engine whole sign-off (12th), PASS    50.4     0        5.2       0        n/a   6,548
+reset-domains              detailed route piece 1                n/a      n/a      n/a       n/a      1,136 n/a
+reset-domains              route piece 2, DRT-1231 in iter 4     n/a      n/a      n/a       n/a      71    n/a
+reset-domains              engine B whole sign-off (3rd), PASS   11.8     0        5.1       n/a      n/a   6,548
 ========================== ===================================== ======== ======== ========= ======== ===== ==========

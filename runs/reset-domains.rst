@@ -119,4 +119,63 @@ final, extraction, timing, views   486
 The cluster's stages took 53 s for synthesis, 265 s for global placement,
 615 s for placement, 369 s for the clock tree and 560 s for global route.
 Its first route piece was paused for 51 minutes while CI and the engine's
-ECO stages ran, and was still running when this record was written.
+ECO stages ran.
+
+Detailed route
+--------------
+
+The first piece (iterations 0 to 2, twelve threads) took 13,485 s with the
+pause and the engine's stages beside it, and ended with markers close to
+the fourth layout's:
+
+================================== ============ ============
+router markers after iteration     fourth       this run
+================================== ============ ============
+0                                  11,899       11,290
+1                                  1,960        1,776
+2                                  1,272        1,136
+================================== ============ ============
+
+The second piece's sweep found 1,033 markers and its iteration 3 left 71.
+A minute into iteration 4 the router stopped, and the piece wrote no
+database, about two hours after it had started:
+
+.. code-block:: text
+
+   RESULT 5_route.part2 iteration 3 (schedule row 7  0  8 1S 1M  2S 0.950 0): 71 violations
+   [ERROR DRT-1231] Pin u_data_fifo.entry\[11\].low_part\[48\]_reg/SE does not have access point
+
+The second piece now runs iteration 3 alone, and the route ends there with
+its markers kept (``route_piece_iterations {3 1}``, ``route_end_iteration
+3``), so that the hold ECO routes their nets alone, as it did for the
+fourth layout's 8. The change touches only the second and last pieces,
+which read these two settings; the stamps of global route and the first
+piece, which list the settings file, were given its new checksum by hand
+rather than running those stages again for the same result.
+
+The cluster's final layout is now made from the hold ECO's database
+(``CLUSTER_FINISH_INPUT``, default ``5_hold``). On the fourth layout the
+clean-up route's first sweep in a fresh router session counted 209 markers
+where the route had ended with 8, after 52 minutes, and its repair
+iterations over that many markers visit the whole die; it had not ended
+when that build was lost. ``make cluster-clean`` still builds it, and
+``CLUSTER_FINISH_INPUT=5_clean`` finishes from it.
+
+Engine, revision B
+------------------
+
+``make engine-eco-timing engine-eco-views`` rebuilt revision B on the
+twelfth run's engine: the touched-net route took 2,201 s, and the extracted
+timing repeats the second run's (setup +11.8 ps at SS, hold +5.1 ps at FF).
+Its third whole sign-off run (``signoff run signoff/bfd_engine_eco.toml -j
+4``, 48 minutes beside the cluster's route) gives the second run's figures
+exactly:
+
+.. code-block:: text
+
+   SIGNOFF PASS bfd_engine_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its own checks pass (``make engine-eco-checks``: grid, clock tree, clock
+sinks, the new flip-flops' leaves and chains, and the scan shift of all 8
+chains), and so does the four-state simulation of both levels in revision
+B (``scripts/four_state.py --revision B``).

@@ -26,13 +26,13 @@ set route_threads 12
 # each repair iteration with more than 100 markers still visits every tile of the die (about an hour), so a piece
 # of two iterations ends within three and a half hours. A database that still has violations after the last piece
 # is kept, so that sign-off reports them. The hold ECO's route settings are in flow/settings/bfd_cluster/eco.tcl.
-set route_piece_iterations {3 2}
-# The route now ends with the second piece, at iteration 4 (52 router markers), and keeps its markers. Started
-# again from that piece's database, the last piece's sweep had found 160 markers at 70% of the die after 67
-# minutes, more than the piece had ended with, so its next iteration would have visited the whole die again
-# (iteration 3, which did so with 1,225 markers, took 3 h 12 min on eight threads). Set this to {} to route on to
-# the end.
-set route_end_iteration 4
+# The second piece runs iteration 3 alone. On the netlist with the four-stage reset synchronizers the second piece
+# ended iteration 3 with 71 markers after 2 h, and the router then stopped a minute into iteration 4 with DRT-1231
+# (a pin without access point, SE of a data FIFO flip-flop), losing the piece. The route ends there and keeps its
+# markers; the hold ECO routes their nets alone (flow/settings/bfd_cluster/eco.tcl). A later iteration, or a third
+# piece, needs its own run. Set route_end_iteration to {} to route on to the end.
+set route_piece_iterations {3 1}
+set route_end_iteration 3
 set route_eco_end_iteration 0
 set route_marker_step 1
 set route_keep_violations 1

@@ -17,7 +17,8 @@ cluster's is of the layout of its third whole run.
 
 The engine is **signed off** in both revisions (SIGNOFF PASS: revision A in
 its eleventh whole run and again in its twelfth, built from an empty folder
-on a new machine with the same figures, revision B in its second). The cluster is **not
+on a new machine with the same figures, revision B in its second and again in its third, on
+that build). The cluster is **not
 signed off** in either revision.
 `signoff/pending` holds every open miss with its figure; the cluster's
 revision A rows come from its third whole run (SIGNOFF FAIL, 24 checks
@@ -131,7 +132,7 @@ Unless a row names a later run, the figures come from the last whole runs.
 |---|---|---|---|
 | engine clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 ns | setup +50.4 ps at SS, hold +5.2 ps at FF, extracted | eleventh whole `signoff run`, `runs/engine-closure.rst` |
 | engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, 6 not applicable; twelfth run from an empty build: SIGNOFF PASS, 29 pass, 5 not applicable, same figures | eleventh and twelfth whole `signoff run`, `runs/engine-closure.rst`, `runs/reset-domains.rst` |
-| engine revision B sign-off | SIGNOFF PASS, ECO within 1% of cells | SIGNOFF PASS, 29 checks pass; setup +11.8 ps at SS, hold +5.1 ps at FF; 0.0044% of cells changed | second `signoff run signoff/bfd_engine_eco.toml`, `runs/eco-revb.rst` |
+| engine revision B sign-off | SIGNOFF PASS, ECO within 1% of cells | SIGNOFF PASS, 29 checks pass; third run, on the twelfth run's engine: SIGNOFF PASS, 30 pass, same figures; setup +11.8 ps at SS, hold +5.1 ps at FF; 0.0044% of cells changed | second and third `signoff run signoff/bfd_engine_eco.toml`, `runs/eco-revb.rst`, `runs/reset-domains.rst` |
 | cluster revision B sign-off | SIGNOFF PASS, ECO within 1% of cells | last whole run (first, earlier layout): SIGNOFF FAIL, 23 checks pass. On revision A's third-run layout, checks without DRC: setup +8.5 ps at SS, hold +0.6 ps at FF, 32 cells added; parasitics and power pass; open: revision A's misses, one short beside the new flip-flops, two corner spacings, IR 2.45% | first `signoff run signoff/bfd_cluster_eco.toml`; `--only` run of this session; `runs/eco-revb.rst` |
 | engine DRC, LVS, IR drop | clean, 1.5% | DRC, LVS and IR pass; 54.43 mW (estimate: typical-only SRAM views) | eleventh whole `signoff run` |
 | cluster clocks | 1.0 ns core, 1.25 ns fabric | extracted final layout: setup +8.6 ps at SS, hold +4.9 ps at FF; flat with the engines, every register clocked: setup +8.6 ps at SS and hold +3.0 ps at FF in both modes | third whole `signoff run`, `scripts/flat_timing.py`, `runs/cluster-closure.rst` |
