@@ -239,21 +239,21 @@ The engine is signed off in both revisions; the cluster is not, in either.
   that its clean-up route took up again. ``make handoff-engine-a`` writes
   the views of the signed-off layout.
 * ``bfd_cluster``, revision A: its final layout exists, with views, and
-  its third whole sign-off run fails (24 checks pass). Timing (setup +8.6
-  ps at SS, hold +4.9 ps at FF, extracted), port-register skew, the scan-out
-  port buffers, the engine's abstract, LVS (0 shorts) and routing shorts
-  pass. Open: 10 routing-rule violations (9 corner spacings, which DRC also
-  reports, where the hold ECO's route met held wires, and one M6 spacing),
-  slew at the far ends of the wires that cross the engines (96 pins at SS,
-  worst 408.1 ps against 320 ps) and 2.41% IR drop on VDD against 1.5%,
-  at the columns of crossing buffers in the channels. Views taken from
-  this layout carry those misses; its timing views are written without a
-  driver on the clock pins, as the engine's are.
+  its fourth whole sign-off run fails (24 checks pass). Timing (setup +4.7
+  ps at SS, hold +4.9 ps at FF, extracted), slew, IR drop (1.29% on VDD),
+  the reset crossings, port-register skew and the engine's abstract pass.
+  Open: 2 shorts between clock nets of the data FIFO (routing and LVS), 5
+  routing-rule violations (4 of them corner spacings, which DRC also
+  reports), and hold at FF in flat timing with the engines (-9.8 ps from
+  engines 4 and 5's output registers into the scan inputs of channel
+  registers). Views taken from this layout carry those misses; its timing
+  views are written without a driver on the clock pins, as the engine's
+  are.
 * Revision B: the ECOs edit, place and route both levels within 0.05% of
   their cells, with every untouched net's wiring kept. On the signed-off
   engine, revision B is signed off (setup +11.8 ps at SS, hold +5.1 ps at
   FF). The cluster's revision B has a final layout on revision A's
-  third-run layout (setup +8.5 ps at SS, hold +0.6 ps at FF, 32 cells
+  third-run layout, and none yet on the fourth-run layout (setup +8.5 ps at SS, hold +0.6 ps at FF, 32 cells
   added); it has had no whole sign-off run on that layout, and a run
   without DRC leaves revision A's misses, one short beside the new
   flip-flops and 2.45% IR drop open.

@@ -119,4 +119,8 @@ reset-domains              engine whole sign-off (12th), PASS    50.4     0     
 reset-domains              detailed route piece 1                n/a      n/a      n/a       n/a      1,136 n/a
 reset-domains              route piece 2, DRT-1231 in iter 4     n/a      n/a      n/a       n/a      71    n/a
 reset-domains              engine B whole sign-off (3rd), PASS   11.8     0        5.1       n/a      n/a   6,548
+reset-domains              route piece 2, iteration 3 alone      n/a      n/a      n/a       n/a      71    n/a
+reset-domains              ECO and hold ECO, extracted           4.7      0        4.9       n/a      n/a   n/a
+reset-domains              cluster whole sign-off (4th), FAIL    4.7      0        4.9       n/a      7     6,627
+reset-domains              flat timing, hold at FF               4.7      0        -9.8      n/a      n/a   n/a
 ========================== ===================================== ======== ======== ========= ======== ===== ==========

@@ -179,3 +179,108 @@ Its own checks pass (``make engine-eco-checks``: grid, clock tree, clock
 sinks, the new flip-flops' leaves and chains, and the scan shift of all 8
 chains), and so does the four-state simulation of both levels in revision
 B (``scripts/four_state.py --revision B``).
+
+ECO stages and final layout
+---------------------------
+
+With the route ended at iteration 3 (71 markers), the ECO stage extracted
+the routed layout and made 1,233 cells one flavour faster, which brought
+setup at SS to +5.0 ps (62 s); no slew or capacitance violator was left at
+SS in the flow's own check. The hold ECO then found hold at FF at -16.5 ps,
+gave 225 cells a slower flavour (-8.6 ps) and inserted 133 hold cells
+(+5.0 ps, 0 endpoints under the margin), 178 s. Its scratch route took
+those cells' nets and the 33 signal nets of the route's markers (299 nets)
+in three rounds that released 1 and then 17 held nets met in markers (317
+nets in the end), with every net joining all its pins, no held net changed
+and one held net still in a marker after the third round (1,425 s):
+
+.. code-block:: text
+
+   RESULT before hold ECO ff setup WNS 245.4 ps, TNS 0.0 ps, hold WNS -16.5 ps
+   RESULT hold ECO: 133 hold cells inserted, 0 endpoints still under the margin
+   RESULT route markers: 33 signal nets in the 71 markers of the detailed route routed again
+   RESULT 5_hold: round 3 checked over (863.4 1.2) to (1423.2 163.0) um, 1 held nets in markers with routed nets or their cells
+   RESULT 5_hold: 317 of 317 routed nets join all their pins
+   RESULT 5_hold: 37534 held nets compared with the edited database, 0 differ
+
+The final layout was made from that database (67 s, extraction 38 s). The
+flow's own timing on it (extracted, each corner and mode in a session of
+its own):
+
+================= ============ ============ ============ ============
+mode              setup, SS    hold, SS     setup, FF    hold, FF
+================= ============ ============ ============ ============
+functional        +4.7 ps      +21.9 ps     +248.4 ps    +4.9 ps
+shift             +576.8 ps    +28.6 ps     +719.7 ps    +5.3 ps
+================= ============ ============ ============ ============
+
+On the final database the floorplan and scan targets pass
+(``flow/check_targets.tcl``: SLVT 3.7% of cells, from 0.9% on the third
+layout, with the ECO stage's faster flavours; channels 11.99 um; 9 chains),
+and all nine chains shift on the final netlist (``scripts/scan_shift.py
+--level bfd_cluster``, 7,053 to 7,070 flops through the engines and 332 on
+the fabric clock).
+
+Fourth whole sign-off run
+-------------------------
+
+``signoff run signoff/bfd_cluster.toml -j 12`` on that layout (78 minutes,
+with revision B's ECO stages and flat timing beside it):
+
+.. code-block:: text
+
+   SIGNOFF FAIL bfd_cluster (not signed off): 24 passed; failed: routing, ir, lvs, electrical, record; open: drc; not applicable: frozen, antenna, rebuilt, faults
+
+================================== ===================== =====================
+check                              third run             fourth run (this)
+================================== ===================== =====================
+setup at SS / hold at FF           +8.6 / +4.9 ps        +4.7 / +4.9 ps
+slew (electrical)                  96 pins, 408.1 ps     none over the limit
+IR drop on VDD                     2.41%                 1.29% (9.00 mV)
+routing                            10 rules, 0 shorts    5 rules, 2 shorts
+LVS                                0 shorts              2 shorts
+DRC, windows drawn                 9 corner spacings     4 corner spacings
+crossings                          passes                passes (new to-list)
+record                             passes                figures moved
+================================== ===================== =====================
+
+Electrical and IR fail only because their pending rows (the third run's
+slew and drop misses) found nothing to hold: both rows are removed. The
+estimate at global route had given the same drop (9.00 mV). The two shorts
+and the V3 cut spacing lie between clock nets of the data FIFO's entries
+and a flip-flop in the collector's span, at (1,392.5, 97.2) and (1,392.7,
+108.2) um, beside the pin at which the router had stopped in iteration 4.
+They were among the route's 71 markers, and the hold ECO routes again only
+the signal nets of markers, since it holds the clock nets. The four corner
+spacings lie where the scratch route's nets meet held wires, as in the third
+run. The record check fails on the wire length (813,290 um against 738,300,
+with the crossing lanes), one more exception and 14 more excepted
+endpoints (the reset pins' bounds); it is pending until a whole run can be
+recorded.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.py --jobs 2 --threads 4`` on the final netlists
+passes setup in both modes at both corners (+4.7 ps at SS) and fails hold at
+FF by 9.8 ps in both modes (TNS -40.8 ps, 4 endpoints behind engine 4 and 3
+behind engine 5); hold at SS is +1.0 ps:
+
+.. code-block:: text
+
+   PATH hold      -9.8 ps  u_engine4/load_data[42]_reg/QN -> u_channel5.load_data_out[31]_reg/SI
+   PATH hold      -8.9 ps  u_engine5/load_tag[11]_reg/QN -> u_channel6.chain_data_out[90]_reg/SI
+   PATH hold      -7.1 ps  u_engine5/load_data[42]_reg/QN -> u_channel6.load_data_out[31]_reg/SI
+   PATH hold      -6.8 ps  u_engine4/load_data[10]_reg/QN -> u_channel5.load_data_out[122]_reg/SI
+   PATH hold      -4.1 ps  u_engine4/load_data[100]_reg/QN -> u_channel5.load_data_out[92]_reg/SI
+
+The block-level runs time these paths through the engine's timing view and
+find hold met on them (their worst hold endpoint at FF, +4.9 ps, lies
+elsewhere), so the view gives these outputs more hold slack than the
+engine's own netlist and parasitics do.
+The miss stands; the hold ECO's margin at these scan inputs, or a view
+that carries the engine's shortest clock-to-output, are the candidates.
+
+Revision B's ECO stages on this layout were started beside the sign-off
+run; their touched-net route (73 nets in its first round) had not ended
+when this record was written.

@@ -13,7 +13,7 @@ status word per codeword. The target is ASAP7.
 ![routed cluster](doc/images/bfd_cluster_route.png)
 
 The engine's picture is of its signed-off layout (eleventh whole run); the
-cluster's is of the layout of its third whole run.
+cluster's is of the layout of its fourth whole run.
 
 The engine is **signed off** in both revisions (SIGNOFF PASS: revision A in
 its eleventh whole run and again in its twelfth, built from an empty folder
@@ -21,10 +21,10 @@ on a new machine with the same figures, revision B in its second and again in it
 that build). The cluster is **not
 signed off** in either revision.
 `signoff/pending` holds every open miss with its figure; the cluster's
-revision A rows come from its third whole run (SIGNOFF FAIL, 24 checks
+revision A rows come from its fourth whole run (SIGNOFF FAIL, 24 checks
 pass), on a layout whose detailed route was ended with markers left, and
-its revision B rows from that revision's first run (SIGNOFF FAIL, 23 checks
-pass).
+its revision B rows from runs on revision A's third layout (SIGNOFF FAIL,
+23 checks pass, and a run without DRC).
 
 * Engine, revision A: a write-pass register in each syndrome bank,
   synthesis that repeats, a wire keep-out along the macros' edges, long
@@ -37,55 +37,39 @@ pass).
   see against held wires. Its eleventh whole run is SIGNOFF PASS: setup
   +50.4 ps at SS, hold +5.2 ps at FF, extracted, 54.43 mW (estimate:
   typical-only SRAM views) (`runs/engine-closure.rst`).
-* Cluster, revision A: a grid kept clear of the engines' pin edges, padding
-  in the collector's span, gated scan outputs with port buffers, a hold ECO
-  that handles output ports, a wider rule for the longest crossings, a
-  folded clock spine held through the repairs, and abstracts blocked over
-  the whole outline. Its detailed route runs in pieces that each write their
-  database: iterations 0 to 2 (1,297 router markers), then 3 and 4 (52). A
-  further piece's first sweep, in a fresh router session, counted more
-  markers than that (160 at 70% of the die), and above 100 markers each
-  repair iteration visits the whole die for an hour or more, so the route
-  now ends with the second piece and keeps its markers
-  (`route_end_iteration 4`). The hold ECO's nets and the signal nets of the
-  route's last markers are then routed alone in a scratch session with
-  every other net held (three rounds, 185 nets). The third whole sign-off
-  run passes setup (+8.6 ps at SS), hold (+4.9 ps at FF), port-register
-  skew, the engine's abstract, and now LVS and routing shorts (0, from 24
-  and 25). Still open: 10 routing-rule violations (9 corner spacings where
-  the scratch route meets held wires, which DRC also reports, and one M6
-  spacing), slew at the far ends of the crossing wires (96 pins at SS,
-  worst 408.1 ps: repair makes those nets after global route has given the
-  wider rule, so they run at the kit's width), and 2.41% IR drop on VDD
-  (each channel's one strap pair stands about 8 um from its column of
-  crossing buffers) (`runs/cluster-closure.rst`). A fourth layout is under
-  way from the floorplan: two strap pairs in each channel, a 6 um strip
-  clear of cells in front of each engine's pin edge (2,401 crossing nets
-  had been driven from within 4 um of it), and M6 blocked in the margins.
-  At global route its drop estimate for the channels' cells is a third of
-  the third layout's and no crossing net is driven from beside a pin edge.
-  The crossing routes left their pins because the engines' pin band
-  overflowed M6, the only horizontal layer over an engine; each chain of
-  crossing repeaters now gets a lane of its own over the strip's height
-  (`flow/crossing_lanes.tcl`), and at global route 31 crossing routes
-  leave their pins by more than 10 um (from 1,161) and one crossing net
-  estimates over 256 ps (worst 258.6 ps, against 408.1 ps extracted on the
-  third layout). `make cluster-grt-reports` writes these figures. That
-  layout's detailed route ended at iteration 4 with 8 router markers, all
-  in the collector's span, in 15,212 s on twelve threads (52 markers in
-  32,429 s on eight before); extracted, it had no slew or capacitance
-  violator at SS in the flow's own check, and its hold ECO routed the last
-  markers' nets alone. Its clean-up route, final database and sign-off did
-  not run, and its build was lost with the machine.
-  Since then each reset pin reaches the other clock domain only through that
-  domain's synchronizer, on its own clock (`runs/reset-domains.rst`), which
-  changes the cluster's netlist. The cluster is being laid out again from
-  its synthesis on the fourth layout's floorplan, grid, keep-out and lanes:
-  at global route setup is -7.3 ps at SS (input ports into the dispatch,
-  which the ECO stage after routing works on), hold +8.3 ps at FF, no
-  overflow, and the drop estimate is unchanged. Its detailed route was
-  running at the end of this stop, so the figures in the table below are
-  still the third layout's, on the earlier reset synchronizers.
+* Cluster, revision A: a grid with two strap pairs in each channel, kept
+  clear of the engines' pin edges; a 6 um strip clear of cells in front of
+  each engine's pin edge; a lane of its own for each chain of crossing
+  repeaters over the engines (`flow/crossing_lanes.tcl`); padding in the
+  collector's span; gated scan outputs with port buffers; a hold ECO that
+  handles output ports; a folded clock spine held through the repairs;
+  abstracts blocked over the whole outline; and reset synchronizers that
+  take each domain's pin into the other domain on that domain's clock. Its
+  detailed route runs in two pieces that each write their database:
+  iterations 0 to 2 (1,136 router markers), then iteration 3 (71). The
+  router stopped with DRT-1231 a minute into iteration 4, so the route ends
+  at iteration 3 and keeps its markers. The ECO stage makes 1,233 cells one
+  flavour faster (setup +5.0 ps at SS, extracted). The hold ECO gives 225
+  cells a slower flavour and adds 133 hold cells, and routes their nets and
+  the signal nets of the route's markers alone in a scratch session with
+  every other net held (three rounds, 317 nets). The final layout is made
+  from that database; the clean-up route (`make cluster-clean`) is left out
+  by default, as `flow/backend.mk` explains. Its fourth whole sign-off run
+  (SIGNOFF FAIL, 24 checks pass) passes setup (+4.7 ps at SS) and hold
+  (+4.9 ps at FF), slew at the crossing wires' far ends (96 pins over the
+  limit in the third run), IR drop (1.29% on VDD, from 2.41%), crossings
+  with the new reset synchronizers, LVS but for the shorts, and the bench,
+  coverage and mutants. Still open: routing (2 shorts and a cut spacing
+  between clock nets of the data FIFO, among the route's last markers,
+  which the hold ECO holds since they are clock nets; 4 corner spacings
+  where its scratch route meets held wires), LVS (those 2 shorts), DRC (the
+  4 corner spacings), and the run's record (wire length 813,290 um against
+  738,300 recorded, with the crossing lanes, and one more exception). Flat
+  timing with the engines (`scripts/flat_timing.py`) fails hold at FF by
+  9.8 ps (TNS -40.8 ps, 7 endpoints) in both modes: engines 4 and 5's
+  output registers into the scan inputs of channels 5 and 6's registers,
+  which the engine's timing view shows with more hold slack than flat
+  timing does (`runs/reset-domains.rst`).
 * Revision B (early stop in every engine, read-refresh status bit at the top)
   is specified, modelled and patched (`eco/`), and its benches pass on both
   levels. Its ECO stages edit and place the routed revision-A databases
@@ -100,7 +84,10 @@ pass).
   fences. The engine's revision B is signed off (SIGNOFF PASS, 29 checks,
   0.0044% of its cells changed); its first run had failed only the three
   checks that read revision B's synthesis netlist, which the flow had not
-  built (`runs/eco-revb.rst`). The cluster's revision B is built on revision A's third-run layout: 32
+  built (`runs/eco-revb.rst`); its third run, on the rebuilt engine, passes too
+  (30 checks). The cluster's revision B figures here are of its build on
+  revision A's third-run layout, since on the fourth-run layout its ECO
+  stages have not finished (`runs/reset-domains.rst`). On the third-run layout: 32
   cells added (17 of them repeaters beside the drivers of the edit's wires
   across engine 7, on the crossing rule), 15 spares used, all 82 routed nets
   joined, setup +8.5 ps at SS and hold +0.6 ps at FF; its own checks pass.
@@ -114,8 +101,8 @@ pass).
   LVS), two corner spacings beside the repeaters, and 2.45% IR drop
   (`runs/eco-revb.rst`).
 
-The cluster's last whole run is its third (SIGNOFF FAIL, 24 checks pass,
-`runs/cluster-closure.rst`); its first is in `runs/full-pass.rst`.
+The cluster's last whole run is its fourth (SIGNOFF FAIL, 24 checks pass,
+`runs/reset-domains.rst`); its third is in `runs/cluster-closure.rst`; its first is in `runs/full-pass.rst`.
 
 The RTL is frozen at commit 4d0e08a ("Reset the FIFOs' write sides from the
 collector's staged reset"). Since then two changes have gone in, each with
@@ -135,9 +122,9 @@ Unless a row names a later run, the figures come from the last whole runs.
 | engine revision B sign-off | SIGNOFF PASS, ECO within 1% of cells | SIGNOFF PASS, 29 checks pass; third run, on the twelfth run's engine: SIGNOFF PASS, 30 pass, same figures; setup +11.8 ps at SS, hold +5.1 ps at FF; 0.0044% of cells changed | second and third `signoff run signoff/bfd_engine_eco.toml`, `runs/eco-revb.rst`, `runs/reset-domains.rst` |
 | cluster revision B sign-off | SIGNOFF PASS, ECO within 1% of cells | last whole run (first, earlier layout): SIGNOFF FAIL, 23 checks pass. On revision A's third-run layout, checks without DRC: setup +8.5 ps at SS, hold +0.6 ps at FF, 32 cells added; parasitics and power pass; open: revision A's misses, one short beside the new flip-flops, two corner spacings, IR 2.45% | first `signoff run signoff/bfd_cluster_eco.toml`; `--only` run of this session; `runs/eco-revb.rst` |
 | engine DRC, LVS, IR drop | clean, 1.5% | DRC, LVS and IR pass; 54.43 mW (estimate: typical-only SRAM views) | eleventh whole `signoff run` |
-| cluster clocks | 1.0 ns core, 1.25 ns fabric | extracted final layout: setup +8.6 ps at SS, hold +4.9 ps at FF; flat with the engines, every register clocked: setup +8.6 ps at SS and hold +3.0 ps at FF in both modes | third whole `signoff run`, `scripts/flat_timing.py`, `runs/cluster-closure.rst` |
-| cluster sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks pass; open: routing (10 rule violations, 0 shorts), DRC, slew at the crossings' far ends, IR drop | third whole `signoff run`, `runs/cluster-closure.rst` |
-| cluster DRC, LVS, IR drop | clean, 1.5% | DRC: 9 corner-spacing markers (M3.S.6 8, M2.S.6 1) on the 487 of 2,431 windows drawn; LVS: 0 shorts; IR 2.41% on VDD with each engine at its own run's 54.43 mW (estimate: typical-only SRAM views) | third whole `signoff run`, `runs/cluster-closure.rst` |
+| cluster clocks | 1.0 ns core, 1.25 ns fabric | extracted final layout: setup +4.7 ps at SS, hold +4.9 ps at FF; flat with the engines, every register clocked: setup +4.7 ps at SS, hold -9.8 ps at FF in both modes (7 endpoints, engines 4 and 5 into channels 5 and 6) | fourth whole `signoff run`, `scripts/flat_timing.py`, `runs/reset-domains.rst` |
+| cluster sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks pass; open: routing (2 shorts, 5 rule violations), LVS (2 shorts), DRC (4 corner spacings), record (figures moved) | fourth whole `signoff run`, `runs/reset-domains.rst` |
+| cluster DRC, LVS, IR drop | clean, 1.5% | DRC: 4 corner-spacing markers (M3.S.6 3, M2.S.6 1) on the 487 of 2,431 windows drawn; LVS: 2 shorts between clock nets of the data FIFO; IR 1.29% on VDD with each engine at its own run's 54.43 mW (estimate: typical-only SRAM views) | fourth whole `signoff run`, `runs/reset-domains.rst` |
 | throughput, 64 lanes | 13,000 MB/s at a mean of four iterations | 13,288 MB/s at 4.16 iterations | cluster bench `test=workload` |
 | throughput, revision B | (early stop) | 14,610 MB/s at 4.16 iterations | revision B's cluster bench `test=workload` |
 | engine size | 52,000 cells at most (twice the plan) | 41,207 synthesized (40,703 in the last whole run) | `runs/engine-closure.rst` |
@@ -145,7 +132,7 @@ Unless a row names a later run, the figures come from the last whole runs.
 | engine utilization | 46% | 46.3% at the floorplan, 48.4% on the final layout (die 159.84 um square) | engine floorplan, `flow/check_targets.tcl` |
 | outline at 46% engine utilization | joins the limits at RTL freeze | engine 159.84 x 159.84 um; cluster 1,427.00 x 164.16 um (core 1,422.68 x 159.84 um) | floorplans |
 | channels between engines | 12 um at most | 11.99 um | cluster floorplan, `flow/check_targets.tcl` |
-| SLVT share | 25% of cells at most | 1.4% engine, 0.9% cluster (final layouts) | `flow/check_targets.tcl` |
+| SLVT share | 25% of cells at most | 1.4% engine, 3.7% cluster (final layouts) | `flow/check_targets.tcl` |
 | routing layers | engine M1-M5, top to M7 | engine routed on M2-M5, cluster on M2-M7 | `flow/check_targets.tcl`, whole `signoff run` |
 | scan | full scan, 8 chains an engine, 9 at the top | 8 chains of 764 or 765 flops an engine (6,114); 9 chains at the top (7,053 to 7,070 flops through the engines, and 332 on the fabric clock), each shifted on the final netlists | `flow/check_targets.tcl`, `scripts/scan_shift.py` |
 
