@@ -385,14 +385,23 @@ revision B, convergence after column ``c`` of iteration ``i``      ``337 + 320i 
 A codeword loaded while the engine is busy starts its decode one cycle after
 the previous decode has ended, at the earliest.
 
-Latency at the cluster's ports. With the cluster otherwise idle, engine ``e``
-takes a codeword's ``ld_last`` at the ``(e + 3)``-th rising edge of
-``core_clk`` after the edge that takes the packet's last beat.
-``status_valid`` rises 26.4 to 27.2 cycles of ``fabric_clk`` (33.0 to
-34.0 ns) after the ``core_clk`` edge at which ``rs_ready`` is first high at
-engine ``e``'s pins, for every ``e``. The range comes from the phase of the
-two clocks. Both figures were read in RTL simulation of the
-cluster testbench's order, workload and edge tests.
+Latency at the cluster's ports. With the cluster otherwise idle, the first
+rising edge of ``fabric_clk`` at which ``status_valid`` is high comes
+``e + D + 32`` cycles of ``core_clk`` plus more than three and at most four
+cycles of ``fabric_clk`` after the ``core_clk`` edge that takes the packet's
+last beat, where ``e`` is the engine that decodes the codeword. With
+``core_clk`` at 1.0 GHz and ``fabric_clk`` at 800 MHz, that is ``e + D`` ns
+plus more than 35.75 and at most 37.0 ns. Of the ``core_clk`` cycles, ``e + 2``
+bring the last load word to engine ``e``'s pins, ``D`` is the decode, and 30
+take ``rs_ready`` to the collector, the grant back to the engine and the first
+result word to the status FIFO's write. The write pointer then passes a
+two-flop synchronizer and the FIFO's output register on ``fabric_clk``, and
+the receiver's edge follows. Because the clocks are asynchronous, the figure
+spreads over one whole ``fabric_clk`` period. In silicon a write pointer that
+changes close to a ``fabric_clk`` edge may be taken one edge later. RTL
+simulation of engines 0 to 7 with decode times of 335, 656, 976 and 10,256
+cycles gave 35.751 to 37.000 ns in Verilator at 1,250 phases of
+``fabric_clk`` 1 ps apart, and the same in Icarus at 14 of those phases.
 
 Revision B at the ports
 -----------------------
