@@ -23,7 +23,7 @@ CLUSTER := $(BUILD)/bfd_cluster
 all: engine cluster
 engine: $(ENGINE)/3_place.odb
 cluster: $(CLUSTER)/3_place.odb
-synth: $(ENGINE)/1_synth.v $(CLUSTER)/1_synth.v
+synth: $(ENGINE)/1_synth.v $(CLUSTER)/1_synth.v $(CLUSTER)/1_synth_rtl.v
 place: engine cluster
 images: doc/images/bfd_engine_place.png doc/images/bfd_cluster_place.png
 
@@ -88,9 +88,36 @@ $(eval $(call stage,bfd_engine,3_views,3_place.lef,\
     $$(OPENROAD) flow/views.tcl))
 
 # cluster
+# The cluster's layout is placed and routed from its RTL with the patches of CLUSTER_BASE_PATCHES reversed, in a
+# copy under build/base/rtl/: the changes since that layout reach it by ECO (flow/settings/bfd_cluster/eco.tcl). Its
+# netlist is 1_synth.v. The synthesis of rtl/ as it stands, 1_synth_rtl.v, is the netlist that sign-off holds the
+# layout to. With no patch listed the two are the same.
+BASE := $(BUILD)/base
+CLUSTER_BASE_PATCHES := eco/cluster_layout_base.patch
+cluster_base_sources = $(patsubst rtl/%,$(BASE)/rtl/%,$(call sources,bfd_cluster))
+$(BASE)/rtl/%.v: $(BASE)/rtl.done ;
+$(BASE)/rtl.done: $(wildcard rtl/*.v rtl/macros/*.v) $(CLUSTER_BASE_PATCHES)
+	rm -rf $(BASE)/rtl $@
+	mkdir -p $(BASE)
+	cp -r rtl $(BASE)/rtl
+	@for file in $(CLUSTER_BASE_PATCHES); do \
+	    echo "== base reversing $$file"; \
+	    log=$$(patch -p1 -d $(BASE) --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$file 2>&1); \
+	    status=$$?; \
+	    echo "$$log"; \
+	    if [ $$status -ne 0 ] || echo "$$log" | grep -q '^Hunk'; then \
+	        echo "== base $$file does not apply cleanly to rtl/"; \
+	        rm -rf $(BASE)/rtl; \
+	        exit 1; \
+	    fi; \
+	done
+	touch $@
 $(eval $(call stage,bfd_cluster,1_synth,1_synth.v,\
+    $(cluster_base_sources) $(CLUSTER)/1_synth.design.txt flow/synth.tcl $(call SETTINGS,bfd_cluster,synth) $(KIT),\
+    SOURCES="$(cluster_base_sources)" $(YOSYS) -c flow/synth.tcl))
+$(eval $(call stage,bfd_cluster,1_synth_rtl,1_synth_rtl.v,\
     $(call sources,bfd_cluster) $(CLUSTER)/1_synth.design.txt flow/synth.tcl $(call SETTINGS,bfd_cluster,synth) $(KIT),\
-    SOURCES="$(call sources,bfd_cluster)" $(YOSYS) -c flow/synth.tcl))
+    SYNTH_NAME=1_synth_rtl SOURCES="$(call sources,bfd_cluster)" $(YOSYS) -c flow/synth.tcl))
 $(eval $(call stage,bfd_cluster,2_floorplan,2_floorplan.odb,\
     $(CLUSTER)/1_synth.v $(ENGINE)/bfd_engine_grt.lef $(ENGINE)/bfd_engine_grt_ss.lib flow/floorplan_cluster.tcl \
     $(call SETTINGS,bfd_cluster,floorplan) $(call OPEN,bfd_cluster),\

@@ -30,10 +30,11 @@ if {![info exists ::views_without_clock_driver]} {
 }
 
 # reset pins
-# The tester holds both reset pins during shift, and they reach the flip-flops through the bypass as data.
-# Bound them like the functional reset at the registers, and drop hold. Through the bypass each pin also reaches
-# its own domain's handshake outputs without a register; the pins carry no input delay, so those port-to-port
-# paths stay unclocked and unchecked here: the handshake outputs are not sampled in shift, only scan_out is.
+# The tester holds both reset pins during shift, and each reaches the flip-flops of both domains through the bypass
+# as data. Bound them like the functional reset at the registers, and drop hold. Through the bypass each pin also
+# reaches the handshake outputs of both domains without a register. The pins carry no input delay, so those
+# port-to-port paths stay unclocked and unchecked here, because the handshake outputs are not sampled in shift, only
+# scan_out is.
 set resets [get_ports {core_rst_n fabric_rst_n}]
 set_max_delay 2000 -ignore_clock_latency -from $resets -to [all_registers]
 set_false_path -hold -from $resets

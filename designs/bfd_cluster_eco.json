@@ -64,11 +64,11 @@
       "+test=malformed",
       "+test=edge",
       "+test=reconfig",
-      "+test=reset_core",
-      "+test=reset_fabric",
+      "+test=reset_alone",
       "+test=reset_both +seed=1",
       "+test=reset_sweep",
-      "+test=reset_phase"
+      "+test=reset_phase",
+      "+test=reset_test_mode"
     ]
   },
   "spec": "doc/spec.rst",

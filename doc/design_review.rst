@@ -157,7 +157,7 @@ specification was written. Revision B has its own table below.
      - medium
      - Either reset resets the whole cluster. A packet in progress ends
        without ``out_tlast`` and the receiver drops it.
-     - Cluster bench ``test=reset_core`` and ``test=reset_fabric``.
+     - Cluster bench ``test=reset_alone``.
    * - D1
      - The review's case for R1 (columns ``j`` and ``j+2`` share a row, ``j+1``
        does not) cannot occur, because ``j+1`` is the twin of ``j`` or of
@@ -318,7 +318,7 @@ in which the sequencer ends the decode.
        ``early_stop_off`` and ``refresh_iterations`` cannot be seen at the
        ports, since the maximum is 0 after reset and every configuration
        writes both, so no port test can catch a mutant of either reset.
-     - Cluster bench ``test=reset_core`` and ``test=reset_fabric`` on
+     - Cluster bench ``test=reset_alone`` on
        revision B (no word marked). Probe for a marked word after reset.
    * - B10
      - Malformed and limit-reached codewords: a long packet that converges

@@ -182,7 +182,7 @@ mode       ``scan_en``, ``test_mode``  clocks           port budgets
 ========== =========================== ================ ==========================
 
 In the ``shift`` mode both clock pins carry the tester's scan clock, the
-reset synchronizers are bypassed so that each domain takes its own reset pin
+reset synchronizers are bypassed so that each domain takes both reset pins
 straight, and every clock gate passes the clock.
 Each ``scan_out`` leaves through an AND gate with ``test_mode``, so the scan
 outputs are 0 in functional operation.

@@ -286,9 +286,10 @@ built, with ``core_clk`` at 1.0 ns and ``fabric_clk`` at 1.25 ns:
   least 5 ns after it rises, so a pulse over 4 ns suffices. With a slower
   ``fabric_clk`` the read sides need four of its cycles to clear.
 
-In test mode (``test_mode`` high) the synchronizers are bypassed: each domain
-takes its own pin straight, and the other pin does not reach it, so in test
-mode the ports may open at the first edge after the release.
+In test mode (``test_mode`` high) the synchronizers are bypassed, and each
+domain takes the AND of both pins straight. Either pin then still resets the
+whole cluster, but without a clock edge, and the ports may open at the first
+edge after the release.
 
 Scan and test
 -------------

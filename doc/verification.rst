@@ -172,10 +172,10 @@ run                              what it does                                   
                                  readies; then each word of the seeds set eight times
                                  once the engines are idle, so that every engine
                                  decodes it under both seeds
-``+test=reset_core``             ``core_rst_n`` alone: at the minimum length in         S5, reset rules
+``+test=reset_alone``            ``core_rst_n`` alone: at the minimum length in         S5, reset rules
                                  mid-traffic, during an output packet, during a
-                                 configuration packet, at random points
-``+test=reset_fabric``           the same with ``fabric_rst_n`` alone                   S5, reset rules
+                                 configuration packet, at random points; then the
+                                 same with ``fabric_rst_n`` alone
 ``+test=reset_both +seed=1``     random traffic of all sets first, then both resets     R7, reset rules
                                  together at the minimum length, and overlapping
                                  pulses of either order; rounds 4 to 7 under seed 2,
@@ -191,6 +191,12 @@ run                              what it does                                   
                                  both offered; then ``fabric_rst_n`` alone 100 to
                                  400 ps after a falling edge of ``core_clk``, with
                                  ``in_tready`` high and no beat offered
+``+test=reset_test_mode``        test mode with ``scan_en`` low and both links ready    reset rules
+                                 90% of cycles: ``fabric_rst_n`` alone, then
+                                 ``core_rst_n`` alone, each for 10 ns with codewords
+                                 inside and a packet leaving; no status word or beat
+                                 of a codeword taken before a reset may come out
+                                 after it
 ================================ ====================================================== ===================
 
 Engine 0 takes the first codeword after a reset and the engines take them in
@@ -219,19 +225,19 @@ The bench covers each reset rule of the interface document as follows:
 =========================================================== ====================================================
 rule                                                        runs
 =========================================================== ====================================================
-either pin resets the whole cluster, partial packets end     ``reset_core``, ``reset_fabric``
+either pin resets the whole cluster, partial packets end     ``reset_alone``; ``reset_test_mode`` in test mode
 without ``out_tlast``
 own pin closes a domain's ports at once                      every reset run
-other pin closes them at the edge that the interface gives   every reset of one pin alone; ``reset_phase``
+other pin closes them at the edge that the interface gives   every functional reset of one pin alone; ``reset_phase``
                                                              at set points of the clock cycle
-other pin changes nothing before the domain's next edge      every reset of one pin alone; ``reset_phase``
+other pin changes nothing before the domain's next edge      every functional reset of one pin alone; ``reset_phase``
 ports closed and no transfer taken until release             every run, from the reset at start
-minimum length of 10 ns, alone and together                  ``reset_core``, ``reset_fabric``, ``reset_both``,
+minimum length of 10 ns, alone and together                  ``reset_alone``, ``reset_both``,
                                                              ``reset_sweep``, ``reset_phase``
 random start state                                           ``reset_both``
 reset in each cycle of a transfer between the clocks         ``reset_sweep``
 access in the first cycle after reset                        every reset run; ``reset_mid`` at the engine
-registers at their reset values, table kept                  ``reset_mid``, ``reset_core``, ``reset_fabric``,
+registers at their reset values, table kept                  ``reset_mid``, ``reset_alone``,
                                                              ``reset_both``
 =========================================================== ====================================================
 
@@ -255,6 +261,12 @@ other pin closes the ports an edge early  ``out_tvalid 0 status_valid 0 at fabri
                                           ``in_tready``
 ``core_rst_n`` clocked into its domain    ``in_tready 1 2 ps after core_rst_n fell``
 ========================================= ==========================================================
+
+The ``reset_test_mode`` run fails on the RTL whose bypass took only the
+domain's own pin, built under Verilator outside the repository: first
+``in_tready 1 2 ps after fabric_rst_n fell in test mode``, then status words
+and packets whose tags were sent before the reset come out after it. It
+passes on the current RTL, in 11.9 us of simulation.
 
 Running
 -------

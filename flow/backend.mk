@@ -172,11 +172,12 @@ $(eval $(call stage,bfd_cluster,5_eco,5_eco.odb,\
     $(CLUSTER)/5_route.odb flow/eco.tcl flow/extract.tcl constraints/bfd_cluster.func.sdc $(CLUSTER_VIEWS) \
     $(call CORNERS_OPEN,bfd_cluster),\
     BLOCK_VIEW=final $(BACKEND_OPENROAD) flow/eco.tcl))
-# Hold ECO: hold cells in front of the endpoints under the margin at the fast corner, the crossing rule for crossing
-# nets over the ECO's slew, and the nets of the route's markers; those nets are then routed alone in a scratch
-# session, every other net held, and spliced back (flow/eco_route.tcl)
+# Hold ECO: hold cells in front of the endpoints under the margin at the fast corner, the netlist changes since the
+# layout's RTL, the crossing rule for crossing nets over the ECO's slew, and the nets of the route's markers; those
+# nets are then routed alone in a scratch session, every other net held, and spliced back (flow/eco_route.tcl)
 $(eval $(call stage,bfd_cluster,5_hold_place,5_hold.placed.odb,\
-    $(CLUSTER)/5_eco.odb flow/eco_hold.tcl flow/droute.tcl flow/extract.tcl flow/fences.tcl flow/settings/bfd_cluster/place.tcl \
+    $(CLUSTER)/5_eco.odb flow/eco_hold.tcl flow/eco_netlist.tcl flow/eco_reset_bypass.tcl flow/droute.tcl flow/extract.tcl \
+    flow/fences.tcl flow/settings/bfd_cluster/place.tcl \
     flow/settings/bfd_cluster/cts.tcl flow/settings/bfd_cluster/route.tcl flow/settings/bfd_cluster/eco.tcl \
     $(CLUSTER_VIEWS) $(call CORNERS_OPEN,bfd_cluster),\
     BLOCK_VIEW=final $(BACKEND_OPENROAD) flow/eco_hold.tcl))
@@ -186,17 +187,24 @@ $(eval $(call stage,bfd_cluster,5_hold,5_hold.odb,\
     flow/settings/bfd_cluster/design.tcl flow/settings/bfd_cluster/route.tcl flow/settings/bfd_cluster/eco.tcl,\
     BLOCK_VIEW=final ECO_ROUTE_INPUT=5_hold.placed ECO_ROUTE_STAGE=5_hold ECO_ROUTE_SETTINGS=flow/settings/bfd_cluster/eco.tcl \
     $(BACKEND_OPENROAD) flow/eco_route.tcl))
+# The nets of the markers that the hold ECO's last check finds with its routed nets, clock leaf nets included, routed
+# again together in the same way (flow/eco_markers.tcl)
+$(eval $(call stage,bfd_cluster,5_mark,5_mark.odb,\
+    $(CLUSTER)/5_hold.odb flow/eco_markers.tcl flow/eco_route.tcl flow/eco_wire.tcl flow/eco_route_setup.tcl \
+    flow/eco_scratch_route.tcl flow/eco_route_check.tcl flow/droute.tcl $(CLUSTER_VIEWS) \
+    flow/settings/bfd_cluster/design.tcl flow/settings/bfd_cluster/route.tcl flow/settings/bfd_cluster/eco.tcl \
+    flow/settings/bfd_cluster/eco_markers.tcl,\
+    BLOCK_VIEW=final $(BACKEND_OPENROAD) flow/eco_markers.tcl))
 # The spliced database routed on where markers are, with every net as the router sees it (flow/eco_clean.tcl)
 $(eval $(call stage,bfd_cluster,5_clean,5_clean.odb,\
     $(CLUSTER)/5_hold.odb flow/eco_clean.tcl flow/droute.tcl $(CLUSTER_VIEWS) \
     flow/settings/bfd_cluster/design.tcl flow/settings/bfd_cluster/route.tcl flow/settings/bfd_cluster/eco.tcl,\
     BLOCK_VIEW=final ECO_CLEAN_INPUT=5_hold ECO_CLEAN_STAGE=5_clean $(BACKEND_OPENROAD) flow/eco_clean.tcl))
-# The database that the cluster's final layout is made from: the hold ECO's (5_hold), or with
-# CLUSTER_FINISH_INPUT=5_clean the clean-up route's. On the cluster the clean-up route's first sweep, in a fresh
+# The database that the cluster's final layout is made from: the hold ECO's after its clock markers (5_mark), or
+# with CLUSTER_FINISH_INPUT=5_clean the clean-up route's. On the cluster the clean-up route's first sweep, in a fresh
 # router session, counts a few hundred markers across the die where the route ended with a handful, and each repair
-# iteration over that many markers visits the whole die for an hour or more, so the default leaves it out and
-# sign-off's routing check judges the hold ECO's database.
-CLUSTER_FINISH_INPUT ?= 5_hold
+# iteration over that many markers visits the whole die for an hour or more, so the default leaves it out.
+CLUSTER_FINISH_INPUT ?= 5_mark
 .PHONY: cluster-clean
 cluster-clean: $(CLUSTER)/5_clean.odb
 $(eval $(call stage,bfd_cluster,6_final,6_final.gds,\

@@ -56,8 +56,8 @@ check-four-state: | check-model
 check-four-state-revb: revb-rtl | check-four-state
 	$(call timed,$@,python3 scripts/four_state.py --revision B)
 
-check-early-cluster: $(CLUSTER)/1_synth.v | check-four-state-revb
-	$(call timed,$@,signoff run signoff/bfd_cluster.toml --early $(CLUSTER)/1_synth.v -j $(LANE_JOBS) \
+check-early-cluster: $(CLUSTER)/1_synth_rtl.v | check-four-state-revb
+	$(call timed,$@,signoff run signoff/bfd_cluster.toml --early $(CLUSTER)/1_synth_rtl.v -j $(LANE_JOBS) \
 	    --out $(CHECK)/cluster_early)
 
 # lane 3

@@ -17,14 +17,22 @@ proc check_placed_design {} {
     }
 
     # A reset pin may reach a port of the other clock only through a register on that clock. The level's settings
-    # give each pin with those ports (reset_domains); a path found with or without constraints fails.
+    # give each pin with those ports (reset_domains); a path found with or without constraints fails. It is judged
+    # in functional mode, with test mode held at 0, since in test mode both pins bypass the synchronizers.
     if {[info exists ::reset_domains]} {
+        set test_mode [get_ports -quiet test_mode]
+        if {[llength $test_mode]} {
+            set_case_analysis 0 $test_mode
+        }
         dict for {pin ports} $::reset_domains {
             set paths [find_timing_paths -from [get_ports $pin] -to [get_ports $ports] -unconstrained \
                 -group_path_count 10 -endpoint_path_count 1]
             foreach path $paths {
                 lappend failures "reset pin $pin reaches [get_full_name [get_property $path endpoint]] without a register"
             }
+        }
+        if {[llength $test_mode]} {
+            unset_case_analysis $test_mode
         }
     }
 

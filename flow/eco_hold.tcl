@@ -33,22 +33,46 @@ proc report_corners {title} {
 report_corners "before hold ECO"
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $out/5_hold.before.rpt
 
-# Add no hold cell when hold holds its margin.
-set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set hold_needed [expr {$hold_slack < $eco_hold_margin}]
-if {!$hold_needed} {
-    puts "RESULT hold ECO: worst hold slack $hold_slack ps, no cell added"
+# the output pins of the hardened blocks
+set block_outputs {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $blocks [[$inst getMaster] getName]] < 0} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend block_outputs [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
 }
 
-# endpoints under a hold slack
-proc hold_endpoints {margin} {
+# Endpoints under the margin, each with the slack that it must reach. A path that leaves a hardened block gets the
+# block margin on top, since the block's timing view reads its hold better than flat timing does.
+set endpoint_margins [dict create]
+proc hold_endpoints {} {
     sta::delays_invalid
-    set pins {}
+    set margins [dict create]
     foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
-            -slack_max $margin] {
-        lappend pins [get_full_name [get_property $path endpoint]]
+            -slack_max $::eco_hold_margin] {
+        dict set margins [get_full_name [get_property $path endpoint]] $::eco_hold_margin
     }
-    return [lsort -unique $pins]
+    if {[llength $::block_outputs] && $::eco_hold_block_margin > 0} {
+        set margin [expr {$::eco_hold_margin + $::eco_hold_block_margin}]
+        foreach path [find_timing_paths -path_delay min -through $::block_outputs -group_path_count 10000 \
+                -endpoint_path_count 1 -slack_max $margin] {
+            dict set margins [get_full_name [get_property $path endpoint]] $margin
+        }
+    }
+    set ::endpoint_margins [dict merge $::endpoint_margins $margins]
+    return [lsort [dict keys $margins]]
+}
+
+proc endpoint_margin {pin} {
+    return [dict get $::endpoint_margins $pin]
+}
+
+# Add no hold cell when hold holds its margins.
+set hold_needed [llength [hold_endpoints]]
+if {!$hold_needed} {
+    puts "RESULT hold ECO: worst hold slack [sta::time_sta_ui [sta::worst_slack_cmd min]] ps, no cell added"
 }
 
 # an endpoint by name, a pin or an output port
@@ -86,7 +110,7 @@ proc slow_hold_path {endpoint} {
         }
     }
     foreach name $outputs {
-        if {[pin_slack $endpoint min] >= $::eco_hold_margin} break
+        if {[pin_slack $endpoint min] >= [endpoint_margin $endpoint]} break
         set inst [get_cells -of_objects [get_pins $name]]
         set old [lindex [get_lib_cells -of_objects $inst] 0]
         set master [slower_master [get_property $old name]]
@@ -107,13 +131,13 @@ proc slow_hold_path {endpoint} {
 set swapped 0
 set endpoints {}
 if {$hold_needed} {
-    foreach pin [hold_endpoints $eco_hold_margin] {
+    foreach pin [hold_endpoints] {
         if {[llength [endpoint_object $pin]]} {
             incr swapped [slow_hold_path $pin]
         }
     }
     report_corners "slower flavours"
-    set endpoints [hold_endpoints $eco_hold_margin]
+    set endpoints [hold_endpoints]
     puts "RESULT hold ECO: $swapped cells given a slower flavour, [llength $endpoints] endpoints still under the margin"
 }
 
@@ -174,7 +198,7 @@ foreach pin $endpoints {
         } else {
             replace_cell $inst $master
         }
-        if {[pin_slack $pin min] >= $eco_hold_margin} break
+        if {[pin_slack $pin min] >= [endpoint_margin $pin]} break
     }
     # Step back to smaller cells while setup misses its margin.
     set index [lsearch $hold_cells [get_property [get_lib_cells -of_objects $inst] name]]
@@ -184,7 +208,7 @@ foreach pin $endpoints {
     }
     puts [format "HOLD ECO %s: %s, hold %.1f ps, setup %.1f ps (%.1f before)" $pin \
         [get_property [get_lib_cells -of_objects $inst] name] [pin_slack $pin min] [pin_slack $pin max] $setup_before]
-    if {[pin_slack $pin min] < $eco_hold_margin} {
+    if {[pin_slack $pin min] < [endpoint_margin $pin]} {
         lappend left $pin
     }
 }
@@ -214,6 +238,22 @@ proc reroute_net {net reason} {
         $iterm disconnect
         $iterm connect $net
     }
+}
+
+# Netlist changes since the RTL that the layout was placed from (eco_netlist_changes in the settings), each net whose
+# pins change routed again
+if {[info exists eco_netlist_changes] && [llength $eco_netlist_changes]} {
+    source flow/eco_netlist.tcl
+    foreach change $eco_netlist_changes {
+        source $change
+    }
+    if {[llength $eco_added] || [llength $eco_spares_used] || [llength $eco_removed]} {
+        error "hold ECO: the netlist changes may only move pins between nets"
+    }
+    foreach net $eco_touched {
+        reroute_net $net change
+    }
+    puts "RESULT netlist changes: [llength $eco_netlist_changes] applied, [llength $eco_touched] nets routed again"
 }
 
 # Crossing wires: a net whose pins lie further apart than an engine is wide, and whose extracted slew at a load
@@ -271,7 +311,16 @@ if {[info exists eco_crossing_slew]} {
         die's edge" $widened $eco_crossing_slew $worst $at_edge]
 }
 
-# The signal nets in the markers that the detailed route ended with are routed again with the others.
+# The signal nets and clock leaf nets in the markers that the detailed route ended with are routed again with the
+# others. The spine nets keep their route (held_clock_nets in the route settings).
+proc held_clock_net {net} {
+    foreach pattern $::held_clock_nets {
+        if {[string match $pattern [$net getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
 if {[info exists eco_reroute_marker_nets] && $eco_reroute_marker_nets} {
     set report $out/5_route.drc.rpt
     if {![file exists $report]} {
@@ -296,13 +345,14 @@ if {[info exists eco_reroute_marker_nets] && $eco_reroute_marker_nets} {
             if {$net eq "NULL"} {
                 error "hold ECO: marker net $name is not in the database"
             }
-            if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+            if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial] || [held_clock_net $net]} continue
             reroute_net $net marker
         }
     }
     close $file
     set count [llength [lsearch -all [dict values $reroute] marker]]
-    puts "RESULT route markers: $count signal nets in the $markers markers of the detailed route routed again"
+    puts "RESULT route markers: $count signal and clock leaf nets in the $markers markers of the detailed route routed\
+        again"
 }
 
 # place the new buffers in their fences

@@ -15,7 +15,7 @@ signoff-engine: engine-backend
 # The cluster's run comes last, when nothing else runs, and its DRC windows take most of it: give it the machine.
 CLUSTER_SIGNOFF_JOBS ?= 14
 
-signoff-cluster: cluster-backend signoff-engine
+signoff-cluster: cluster-backend $(CLUSTER)/1_synth_rtl.v signoff-engine
 	signoff run signoff/bfd_cluster.toml -j $(CLUSTER_SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bfd_cluster
 
 # the project's own checks: four-state simulation, scan shift, flat timing of the cluster with its engines' final

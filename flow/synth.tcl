@@ -4,6 +4,7 @@ set level $::env(LEVEL)
 source flow/settings/$level/design.tcl
 source flow/settings/$level/synth.tcl
 set out build/$level
+set name [expr {[info exists ::env(SYNTH_NAME)] ? $::env(SYNTH_NAME) : "1_synth"}]
 set kit build/kit/lib
 set platform $::env(FLOW_HOME)/platforms/asap7
 
@@ -94,7 +95,7 @@ opt
 setundef -zero
 sort
 
-set constraints $out/abc.constr
+set constraints $out/$name.abc.constr
 set file [open $constraints w]
 puts $file "set_driving_cell BUFx2_ASAP7_75t_$suffix"
 puts $file "set_load 3.898"
@@ -115,8 +116,8 @@ sort
 
 # report cells of each unit before flattening
 set stat_libs [concat {*}[lmap lib [concat $cell_libs $macro_libs] {list -liberty $lib}]]
-tee -q -o $out/1_synth.units.txt stat -top $top {*}$stat_libs
-set file [open $out/1_synth.units.txt]
+tee -q -o $out/$name.units.txt stat -top $top {*}$stat_libs
+set file [open $out/$name.units.txt]
 set text [read $file]
 close $file
 # Take the module tree of the design hierarchy section, which ends where its cell list begins.
@@ -148,7 +149,7 @@ yosys rename -enumerate
 flatten
 opt_clean -purge
 check -assert -mapped
-tee -q -o $out/1_synth.stat.txt stat -top $top {*}$stat_libs
+tee -q -o $out/$name.stat.txt stat -top $top {*}$stat_libs
 
 # report the threshold-voltage mix
 proc count_cells {pattern} {
@@ -162,4 +163,4 @@ foreach vt {L R SL} {
     puts [format "VT %-2s %7d cells %5.1f%%" $vt $count [expr {100.0 * $count / max($total, 1)}]]
 }
 
-write_verilog -noexpr -noattr -nohex -nodec $out/1_synth.v
+write_verilog -noexpr -noattr -nohex -nodec $out/$name.v

@@ -5,6 +5,8 @@
 // domain's clock, so the other pin asserts and releases this domain only at
 // this clock's rising edges. The domain is released at the fourth edge after
 // both pins are high.
+// In test mode the stages are bypassed, and the domain follows both pins
+// without a clock.
 module bfd_reset_sync (
     input  wire clk,
     input  wire async_rst_n,
@@ -43,7 +45,8 @@ module bfd_reset_sync (
         end
     end
 
-    // take the own pin straight in test mode, so scan controls the reset
-    assign sync_rst_n = test_mode ? async_rst_n : stage2;
+    // In test mode take both pins straight, so that scan controls the reset and either pin still resets both
+    // domains.
+    assign sync_rst_n = test_mode ? either_rst_n : stage2;
 
 endmodule

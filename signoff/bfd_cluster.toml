@@ -4,8 +4,10 @@ design = "designs/bfd_cluster.json"
 # usual time-out.
 patience = 4
 
+# The layout is placed from the RTL before the changes that reach it by ECO (the Makefile's base patches), and is
+# held to the synthesis of the RTL as it stands.
 [files]
-synth = "build/bfd_cluster/1_synth.v"
+synth = "build/bfd_cluster/1_synth_rtl.v"
 odb = "build/bfd_cluster/6_final.odb"
 gds = "build/bfd_cluster/6_final.gds"
 

@@ -105,6 +105,7 @@ module bfd_cluster_tb;
   real         history_last_time [int];
   int          history_order [int];
   int          lost_total;
+  bit          stale_tag [int];
 
   // receiver state
   int          ready_mode;
@@ -750,11 +751,11 @@ module bfd_cluster_tb;
   // once, and the other domain's handshake must hold until that domain's
   // next rising edge, which the watchers below check.
   task automatic assert_pins(input bit core, input bit fabric);
-    if (core && !fabric && !fabric_in_reset) begin
+    if (core && !fabric && !fabric_in_reset && !test_mode) begin
       fabric_watch = 1;
       fabric_watch_bits = {out_tvalid, status_valid};
     end
-    if (fabric && !core && !core_in_reset) begin
+    if (fabric && !core && !core_in_reset && !test_mode) begin
       core_watch = 1;
       core_watch_bit = in_tready;
     end
@@ -762,15 +763,22 @@ module bfd_cluster_tb;
       core_rst_n = 1'b0;
     if (fabric)
       fabric_rst_n = 1'b0;
-    if (core && !core_in_reset)
+    if ((core || test_mode) && !core_in_reset)
       core_reset_starts();
-    if (fabric && !fabric_in_reset)
+    if ((fabric || test_mode) && !fabric_in_reset)
       fabric_reset_starts();
     #(0.002);
     if (core && in_tready !== 1'b0)
       fail($sformatf("in_tready %b 2 ps after core_rst_n fell", in_tready));
     if (fabric && (out_tvalid !== 1'b0 || status_valid !== 1'b0))
       fail($sformatf("out_tvalid %b status_valid %b 2 ps after fabric_rst_n fell", out_tvalid, status_valid));
+
+    // in test mode either pin closes every port at once
+    if (test_mode && !core && in_tready !== 1'b0)
+      fail($sformatf("in_tready %b 2 ps after fabric_rst_n fell in test mode", in_tready));
+    if (test_mode && !fabric && (out_tvalid !== 1'b0 || status_valid !== 1'b0))
+      fail($sformatf("out_tvalid %b status_valid %b 2 ps after core_rst_n fell in test mode", out_tvalid,
+                     status_valid));
   endtask
 
   function automatic string reset_scene();
@@ -826,6 +834,13 @@ module bfd_cluster_tb;
                      core_watch_bit));
     core_watch = 0;
 
+    // The synchronizers are bypassed in test mode, so both pins reach the domain straight and the first edge
+    // after the release may already take a beat.
+    if (test_mode && core_in_reset && core_rst_n === 1'b1 && fabric_rst_n === 1'b1) begin
+      core_in_reset = 0;
+      core_opened = 1;
+    end
+
     // closed in reset, open in the cycle after it ends
     if (core_in_reset || core_rst_n !== 1'b1) begin
       if (in_tready !== 1'b0)
@@ -840,7 +855,7 @@ module bfd_cluster_tb;
     core_opened = 0;
 
     // count the edges after fabric_rst_n fell, or after both pins are high
-    if (core_rst_n !== 1'b1) begin
+    if (core_rst_n !== 1'b1 || (test_mode && fabric_rst_n !== 1'b1)) begin
       if (!core_in_reset)
         core_reset_starts();
       core_low_edges = 0;
@@ -894,6 +909,10 @@ module bfd_cluster_tb;
     status_order.push_back(tag);
     compare_order();
     last_progress = cycle;
+    if (stale_tag.exists(tag)) begin
+      fail($sformatf("status word %h after the reset, tag %h was sent before it", status_data, tag));
+      return;
+    end
     if (!open_codeword.exists(tag)) begin
       fail($sformatf("status word %h for a tag that is not inside the cluster", status_data));
       return;
@@ -920,7 +939,11 @@ module bfd_cluster_tb;
       packet_order.push_back(tag);
       compare_order();
       rx_known = open_codeword.exists(tag);
-      if (!rx_known) begin
+      if (stale_tag.exists(tag)) begin
+        fail($sformatf("output packet with tag %h after the reset, the tag was sent before it", tag));
+        rx_flagged = 1;
+        rx_known = 0;
+      end else if (!rx_known) begin
         fail($sformatf("output packet with tag %h, which is not inside the cluster", tag));
         rx_flagged = 1;
       end else if (open_started[tag]) begin
@@ -982,6 +1005,10 @@ module bfd_cluster_tb;
         out_value = 1;
         status_value = packets_done > statuses_taken;
       end
+      4: begin
+        out_value = random_below(3, 10) != 0;
+        status_value = random_below(3, 10) != 0;
+      end
       default: begin
         out_value = 1;
         status_value = 1;
@@ -1017,6 +1044,10 @@ module bfd_cluster_tb;
                      out_tvalid, status_valid, fabric_watch_bits[1], fabric_watch_bits[0]));
     fabric_watch = 0;
 
+    // out of reset with the pins in test mode
+    if (test_mode && fabric_in_reset && core_rst_n === 1'b1 && fabric_rst_n === 1'b1)
+      fabric_in_reset = 0;
+
     if (fabric_in_reset || fabric_rst_n !== 1'b1) begin
       if (out_tvalid !== 1'b0 || status_valid !== 1'b0)
         fail($sformatf("out_tvalid %b status_valid %b while the fabric domain is in reset", out_tvalid, status_valid));
@@ -1048,7 +1079,7 @@ module bfd_cluster_tb;
     end
 
     // count the edges after core_rst_n fell, or after both pins are high
-    if (fabric_rst_n !== 1'b1) begin
+    if (fabric_rst_n !== 1'b1 || (test_mode && core_rst_n !== 1'b1)) begin
       if (!fabric_in_reset)
         fabric_reset_starts();
       fabric_low_edges = 0;
@@ -1666,6 +1697,77 @@ module bfd_cluster_tb;
     end
   endtask
 
+  // each pin alone in test mode, in mid-traffic, with the tags sent before each reset barred after it
+  task automatic test_reset_test_mode();
+    int    set;
+    int    reconfig;
+    int    configs [2];
+    int    pool [2][$];
+    int    pins [2][2];
+    int    waited;
+    int    statuses_before;
+    int    packets_before;
+    int    completed_before;
+    int    barred;
+    string pin_name;
+    load_set("workload", set);
+    load_set("reconfig", reconfig);
+    configs[0] = set_config0[set];
+    configs[1] = cw_config[set_codeword0[reconfig] + 3];
+    for (int codeword = 0; codeword < cw_packet.size(); codeword++)
+      for (int k = 0; k < 2; k++)
+        if (cw_config[codeword] == configs[k] && !malformed(codeword))
+          pool[k].push_back(codeword);
+    pins = '{'{0, 1}, '{1, 0}};
+    ready_mode = 4;
+    $display("[%0.1f ns] test mode, scan_en low, links ready 90%% of cycles", $realtime);
+
+    // both pins together on an idle cluster
+    pulse_reset(1, 1, reset_min_ns);
+    wait_core(4);
+
+    for (int round = 0; round < 2; round++) begin
+      pin_name = pins[round][0] ? "core_rst_n" : "fabric_rst_n";
+
+      // traffic under one configuration
+      push_item(3, configs[round]);
+      for (int k = 0; k < 10; k++)
+        push_item(0, pool[round][random_below(2, pool[round].size())]);
+      statuses_before = statuses_taken;
+      packets_before = packets_done;
+      waited = 0;
+      while (waited < 20000 && !(statuses_taken - statuses_before >= 2 && open_codeword.num() >= 4
+                                 && rx_index >= 10 && rx_index <= 70)) begin
+        @(posedge fabric_clk);
+        waited++;
+      end
+      if (waited == 20000) begin
+        fail("fewer than two status words out and four codewords inside within 20000 fabric cycles");
+        return;
+      end
+      $display("[%0.1f ns] round %0d: %0d status words and %0d packets out, %0d codewords inside", $realtime, round,
+               statuses_taken - statuses_before, packets_done - packets_before, open_codeword.num());
+
+      // one pin alone, then a new configuration offered during the reset
+      post_reset_kind = 3;
+      post_reset_arg = configs[1 - round];
+      pulse_reset(pins[round][0], pins[round][1], reset_min_ns);
+      foreach (sent_tags[i])
+        stale_tag[sent_tags[i]] = 1;
+      barred = stale_tag.num();
+      $display("[%0.1f ns] round %0d: %s released, %0d tags from before it barred", $realtime, round, pin_name,
+               barred);
+
+      // new codewords, whose results alone may come out
+      completed_before = completed;
+      for (int k = 0; k < 6; k++)
+        push_item(0, pool[1 - round][random_below(2, pool[1 - round].size())]);
+      wait_idle();
+      $display("[%0.1f ns] round %0d: %0d codewords after %s checked", $realtime, round, completed - completed_before,
+               pin_name);
+    end
+  endtask
+
   initial begin
     core_clk = 1'b0;
     fabric_clk = 1'b0;
@@ -1747,6 +1849,7 @@ module bfd_cluster_tb;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
     seed_streams(seed);
+    test_mode = test_name == "reset_test_mode";
     fabric_period_ns = 1.25 * period_ns;
     fabric_phase_ns = fabric_period_ns * real'(random_below(2, 1000)) / 1000.0;
     reset_min_ns = 4.0 * fabric_period_ns > 10.0 ? 4.0 * fabric_period_ns : 10.0;
@@ -1801,11 +1904,14 @@ module bfd_cluster_tb;
         test_replay('{"reconfig"});
         test_every_engine("seeds");
       end
-      "reset_core": test_resets(1, 0);
-      "reset_fabric": test_resets(0, 1);
+      "reset_alone": begin
+        test_resets(1, 0);
+        test_resets(0, 1);
+      end
       "reset_both": test_reset_both();
       "reset_sweep": test_reset_sweep();
       "reset_phase": test_reset_phase();
+      "reset_test_mode": test_reset_test_mode();
       default: fail({"unknown test ", test_name});
     endcase
     if (completed == 0)

@@ -4,6 +4,15 @@
 set eco_hold_margin 5
 set eco_hold_setup_reserve 15
 
+# Endpoints of paths that leave an engine must reach this much more hold slack. On the fourth layout flat timing
+# (scripts/flat_timing.py) read hold at FF 15.3 ps worse than the engines' timing views on the worst of them, from
+# engine 4 into the scan input of a channel 5 register (-9.8 ps flat, +5.5 ps with the views).
+set eco_hold_block_margin 20
+
+# Changes since the RTL that the layout was placed from (the base patches in the Makefile): in test mode each reset
+# synchronizer's bypass takes the AND of both pins, so either pin resets both domains.
+set eco_netlist_changes {flow/eco_reset_bypass.tcl}
+
 # Crossing nets (pins further apart than the crossing span in the place settings) whose extracted slew exceeds
 # eco_crossing_slew at any corner can get the crossing rule in the hold ECO and be routed again, except where their
 # route runs within eco_crossing_edge_margin (um) of the die's top or bottom edge. It stays off here: with 290 ps,
@@ -18,9 +27,10 @@ set eco_reroute_marker_nets 1
 # The hold ECO's nets are routed in a scratch session with every other net held (flow/eco_route.tcl). As a route of
 # the whole cluster it took an hour an iteration: its first iteration checked every net on the die and left 298
 # markers, 74 of them among the 81 hold cells in channel 5. The scratch session routes only the ECO's nets, so each
-# round can run to iteration 6, with up to two more rounds for held signal nets in the markers.
+# round can run to iteration 6, with up to three more rounds for held signal nets in the markers. On the fourth
+# layout the third round's check still found one held net in a marker with a routed net.
 set route_eco_end_iteration 6
-set route_eco_release_rounds 2
+set route_eco_release_rounds 3
 
 # The hold ECO runs when nothing else of the cluster can, so it takes fourteen of the machine's fifteen cores, a
 # fixed count so that it repeats.

@@ -1,0 +1,97 @@
+# Held nets in the hold ECO's last markers
+set level $::env(LEVEL)
+source flow/settings/$level/design.tcl
+source flow/settings/$level/route.tcl
+set out build/$level
+set settings flow/settings/$level/eco_markers.tcl
+source $settings
+read_db $out/5_hold.odb
+set block [ord::get_db_block]
+
+# The scratch router keeps no corner spacing to held wires, and the hold ECO's route releases held signal nets for
+# a few rounds only and clock nets never, so its last check can leave markers between routed and held nets. Route
+# the nets of those markers again together, clock leaf nets included, in one more scratch route. Take the check of
+# the hold ECO's last round, the newest report written after its placement.
+set placed [file mtime $out/5_hold.placed.odb]
+set report ""
+foreach candidate [glob -nocomplain $out/5_hold.check*.rpt] {
+    if {[file mtime $candidate] < $placed} continue
+    if {$report eq "" || [file mtime $candidate] > [file mtime $report]} {
+        set report $candidate
+    }
+}
+if {$report eq ""} {
+    error "no check report of the hold ECO's route newer than its placement"
+}
+
+# nets that the hold ECO's last round routed
+set routed [dict create]
+set file [open $out/5_hold.nets.txt]
+foreach name [split [string trim [read $file]] "\n"] {
+    dict set routed $name 1
+}
+close $file
+
+proc marker_net {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+        set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+        error "marker net $name is not in 5_hold.odb"
+    }
+    return $net
+}
+
+proc held_clock_net {net} {
+    foreach pattern $::held_clock_nets {
+        if {[string match $pattern [$net getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# markers with a routed net
+set reroute [dict create]
+set markers 0
+set file [open $report]
+foreach line [split [read $file] "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    set clocks {}
+    set signals {}
+    set shared 0
+    foreach source [split [string trim $sources]] {
+        if {![string match net:* $source]} continue
+        set net [marker_net [string range $source 4 end]]
+        if {[dict exists $routed [$net getName]]} {
+            set shared 1
+        }
+        if {[$net getSigType] eq "CLOCK" && ![$net isSpecial] && ![held_clock_net $net]} {
+            lappend clocks $net
+        } elseif {[$net getSigType] eq "SIGNAL" && ![$net isSpecial]} {
+            lappend signals $net
+        }
+    }
+    if {!$shared || [llength $clocks] + [llength $signals] < 2} continue
+    incr markers
+    foreach net [concat $clocks $signals] {
+        dict set reroute [$net getName] [$net getSigType]
+    }
+}
+close $file
+set clock_count [llength [lsearch -all [dict values $reroute] CLOCK]]
+puts "RESULT last markers: $markers markers of [file tail $report] with routed nets, $clock_count clock leaf and\
+    [expr {[dict size $reroute] - $clock_count}] signal nets to route again"
+
+# Route them in a scratch session with every other net held (flow/eco_route.tcl).
+write_db $out/5_mark.placed.odb
+set file [open $out/5_mark.placed.nets.txt w]
+puts $file [join [dict keys $reroute] "\n"]
+close $file
+if {[dict size $reroute]} {
+    exec env ECO_ROUTE_INPUT=5_mark.placed ECO_ROUTE_STAGE=5_mark ECO_ROUTE_SETTINGS=$settings \
+        openroad -no_init -no_splash -exit -threads $route_threads flow/eco_route.tcl >@ stdout 2>@ stderr
+} else {
+    file copy -force $out/5_mark.placed.odb $out/5_mark.odb
+}
