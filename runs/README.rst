@@ -123,4 +123,7 @@ reset-domains              route piece 2, iteration 3 alone      n/a      n/a   
 reset-domains              ECO and hold ECO, extracted           4.7      0        4.9       n/a      n/a   n/a
 reset-domains              cluster whole sign-off (4th), FAIL    4.7      0        4.9       n/a      7     6,627
 reset-domains              flat timing, hold at FF               4.7      0        -9.8      n/a      n/a   n/a
+reset-bypass               hold ECO and 5_mark, extracted        5.0      0        4.9       n/a      n/a   n/a
+reset-bypass               cluster whole sign-off (5th), FAIL    5.0      0        4.9       n/a      1     6,628
+reset-bypass               flat timing, both modes               5.0      0        4.1       n/a      n/a   n/a
 ========================== ===================================== ======== ======== ========= ======== ===== ==========

@@ -45,3 +45,99 @@ global placement stages at both levels were given its new checksum by hand.
 A settings comment of the hold ECO was corrected while the stage ran, and
 the stamps of its two stages were given that file's new checksum the same
 way.
+
+The placement check's search, run by hand on the ECO'd final netlist with
+the flow constraints, shows why it must hold ``test_mode``:
+
+::
+
+    test_mode free:  core_rst_n reaches status_valid, out_tvalid; fabric_rst_n reaches in_tready (3 paths)
+    test_mode at 0:  0 paths
+
+Bench
+-----
+
+The cluster bench's new ``reset_test_mode`` run sets test mode with
+``scan_en`` low, and asserts ``fabric_rst_n`` alone and then ``core_rst_n``
+alone for 10 ns while codewords are inside and a packet is leaving. It fails
+on the earlier RTL (Verilator, outside the repository) with ``in_tready 1
+2 ps after fabric_rst_n fell in test mode``, then status words and packets
+of tags sent before the reset, and passes on the mended RTL in 11.9 us of
+simulation. The sign-off command takes at most twelve runs, so
+``reset_core`` and ``reset_fabric`` became one run, ``reset_alone``. The
+function checks pass: design, bench (16 of 16), coverage and mutants.
+
+Hold ECO and markers
+--------------------
+
+Flat timing of the fourth layout read hold at FF 15.3 ps worse than the
+engines' timing views at the worst endpoint (``u_channel5.load_data_out[31]_reg/SI``:
+-9.8 ps flat, +5.5 ps with the views). Endpoints of paths that leave an
+engine now get 20 ps of hold margin on top of the hold ECO's 5 ps. The
+route's markers left two shorts and a cut spacing between clock nets, which
+the hold ECO held. It now routes the clock leaf nets of the route's markers
+again too (the spine nets stay held).
+
+============================================ ============== ==============
+hold ECO                                     fourth layout  fifth layout
+============================================ ============== ==============
+cells given a slower flavour                 225            269
+hold cells                                   133            142 (111 HB1, 25 HB2, 6 HB3)
+nets of the route's markers routed again     33 signal      55 signal and clock leaf
+nets routed in the last round                317 (round 3)  383 (round 4)
+held nets left in markers by the last check  1              8
+============================================ ============== ==============
+
+The scratch router keeps no corner spacing to held wires, so a new stage,
+``5_mark``, routes the nets of the hold ECO's last markers again together,
+clock leaf nets included. Its first round (19 nets, 12 markers) left 8 held
+nets in corner spacings, the next three rounds 1, 1 and 0, in 2,416 s. The
+final layout is made from that database.
+
+Fifth whole sign-off run
+------------------------
+
+``signoff run signoff/bfd_cluster.toml -j 10 --record`` on the final layout
+from ``5_mark``: SIGNOFF FAIL, 26 checks pass, in 4,762 s (DRC last).
+
+================= ========================================= ==========================================
+check             fourth run                                fifth run
+================= ========================================= ==========================================
+setup at SS       +4.7 ps                                   +5.0 ps
+hold at FF        +4.9 ps                                   +4.9 ps
+routing           2 shorts, 1 cut spacing, 4 corner         1 M3 corner spacing at (1,409.7, 71.2) um
+                  spacings
+LVS               2 shorts                                  no short; failed on the stale pending row
+DRC               4 markers (M3.S.6 3, M2.S.6 1)            1 marker (M3.S.6), the routing check's
+IR drop on VDD    1.29%                                     1.29% (9.00 mV)
+record            figures moved                             written again; failed on the stale row
+================= ========================================= ==========================================
+
+::
+
+    Corner Spacing/M3: clknet_4_3__leaf_u_data_fifo.entry[6].high_clk and net5738 at 1409.715 71.214 um
+
+``5_mark``'s first round routed net5738 beside that clock leaf wire. Its
+check found the marker, but the route releases only held signal nets for the
+next round, and the clock net stayed held. The three pending rows that nothing
+failed under (routing and LVS shorts, record) are removed.
+
+Flat timing (``scripts/flat_timing.py --jobs 2 --threads 2``), on a loaded
+machine:
+
+====== ====== ========= ========= ============= ======
+mode   corner setup WNS hold WNS  out hold      status
+====== ====== ========= ========= ============= ======
+func   ss     5.0       20.3      20.3          PASS
+func   ff     248.7     4.1       8.6 (-9.8)    PASS
+shift  ss     255.9     20.3      20.3          PASS
+shift  ff     719.7     4.1       8.6 (-9.8)    PASS
+====== ====== ========= ========= ============= ======
+
+On the final netlist and layout the scan shift passes (9 chains, 7,053 to
+7,070 flip-flops and 332), the target checks pass (10 of 10), and the
+four-state simulation passes at both levels.
+
+Not run on this layout: revision B's cluster (its edit ran in 84 s; its
+touched-net route was stopped in round 2 to give the sign-off run the
+machine), and the hand-off views.

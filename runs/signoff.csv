@@ -2,20 +2,20 @@ name,figure,value
 bfd_cluster,bench_lanes,64
 bfd_cluster,bench_mean_iterations_x100,416
 bfd_cluster,bench_throughput_mbyte_s,13288
-bfd_cluster,cell_area_um2,6637.18
+bfd_cluster,cell_area_um2,6627.83
 bfd_cluster,core_area_um2,227402
 bfd_cluster,die_area_um2,234257
-bfd_cluster,excepted_endpoints,3213
-bfd_cluster,exceptions,21
-bfd_cluster,hold_slack_ns,0.004927
+bfd_cluster,excepted_endpoints,3227
+bfd_cluster,exceptions,22
+bfd_cluster,hold_slack_ns,0.004895
 bfd_cluster,max_delays_ns,4.25
 bfd_cluster,period_ns,1
-bfd_cluster,power_mw,453.672
-bfd_cluster,setup_slack_ns,0.008582
-bfd_cluster,synth_cells,23402
+bfd_cluster,power_mw,453.19
+bfd_cluster,setup_slack_ns,0.005
+bfd_cluster,synth_cells,23411
 bfd_cluster,throughput_per_64_lanes_mbyte_s,13288
-bfd_cluster,timed_endpoints,34757
-bfd_cluster,wire_length_um,738300
+bfd_cluster,timed_endpoints,34770
+bfd_cluster,wire_length_um,813328
 bfd_cluster_eco,bench_lanes,64
 bfd_cluster_eco,bench_mean_iterations_x100,416
 bfd_cluster_eco,bench_throughput_mbyte_s,14610

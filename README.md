@@ -13,7 +13,7 @@ status word per codeword. The target is ASAP7.
 ![routed cluster](doc/images/bfd_cluster_route.png)
 
 The engine's picture is of its signed-off layout (eleventh whole run); the
-cluster's is of the layout of its fourth whole run.
+cluster's is of the layout of its fifth whole run.
 
 The engine is **signed off** in both revisions (SIGNOFF PASS: revision A in
 its eleventh whole run and again in its twelfth, built from an empty folder
@@ -21,10 +21,10 @@ on a new machine with the same figures, revision B in its second and again in it
 that build). The cluster is **not
 signed off** in either revision.
 `signoff/pending` holds every open miss with its figure; the cluster's
-revision A rows come from its fourth whole run (SIGNOFF FAIL, 24 checks
-pass), on a layout whose detailed route was ended with markers left, and
-its revision B rows from runs on revision A's third layout (SIGNOFF FAIL,
-23 checks pass, and a run without DRC).
+revision A rows come from its fifth whole run (SIGNOFF FAIL, 26 checks
+pass, one corner spacing left), and its revision B rows from runs on
+revision A's third layout (SIGNOFF FAIL, 23 checks pass, and a run without
+DRC). Revision B's cluster has not been built on the fifth layout.
 
 * Engine, revision A: a write-pass register in each syndrome bank,
   synthesis that repeats, a wire keep-out along the macros' edges, long
@@ -49,27 +49,29 @@ its revision B rows from runs on revision A's third layout (SIGNOFF FAIL,
   iterations 0 to 2 (1,136 router markers), then iteration 3 (71). The
   router stopped with DRT-1231 a minute into iteration 4, so the route ends
   at iteration 3 and keeps its markers. The ECO stage makes 1,233 cells one
-  flavour faster (setup +5.0 ps at SS, extracted). The hold ECO gives 225
-  cells a slower flavour and adds 133 hold cells, and routes their nets and
-  the signal nets of the route's markers alone in a scratch session with
-  every other net held (three rounds, 317 nets). The final layout is made
-  from that database; the clean-up route (`make cluster-clean`) is left out
-  by default, as `flow/backend.mk` explains. Its fourth whole sign-off run
-  (SIGNOFF FAIL, 24 checks pass) passes setup (+4.7 ps at SS) and hold
-  (+4.9 ps at FF), slew at the crossing wires' far ends (96 pins over the
-  limit in the third run), IR drop (1.29% on VDD, from 2.41%), crossings
-  with the new reset synchronizers, LVS but for the shorts, and the bench,
-  coverage and mutants. Still open: routing (2 shorts and a cut spacing
-  between clock nets of the data FIFO, among the route's last markers,
-  which the hold ECO holds since they are clock nets; 4 corner spacings
-  where its scratch route meets held wires), LVS (those 2 shorts), DRC (the
-  4 corner spacings), and the run's record (wire length 813,290 um against
-  738,300 recorded, with the crossing lanes, and one more exception). Flat
-  timing with the engines (`scripts/flat_timing.py`) fails hold at FF by
-  9.8 ps (TNS -40.8 ps, 7 endpoints) in both modes: engines 4 and 5's
-  output registers into the scan inputs of channels 5 and 6's registers,
-  which the engine's timing view shows with more hold slack than flat
-  timing does (`runs/reset-domains.rst`).
+  flavour faster (setup +5.0 ps at SS, extracted). The hold ECO gives 269
+  cells a slower flavour and adds 142 hold cells, with 20 ps more margin on
+  paths out of the engines, where flat timing read hold 15.3 ps worse than
+  the engines' views. It also applies the test-mode reset change as a pin
+  move, and routes its nets, the nets of the route's markers and their clock
+  leaf nets alone in a scratch session with every other net held (four
+  rounds, 383 nets). A last stage (`5_mark`) routes the nets of the
+  markers that its check still finds again together (four rounds, 29 nets).
+  The final layout is made from that database; the clean-up route (`make
+  cluster-clean`) is left out by default, as `flow/backend.mk` explains.
+  Its fifth whole sign-off run (SIGNOFF FAIL, 26 checks pass) passes setup
+  (+5.0 ps at SS), hold (+4.9 ps at FF), slew, IR drop (1.29% on VDD),
+  crossings, equivalence with the synthesis of `rtl/` as it stands, and the
+  bench, coverage and mutants. The shorts of the fourth run are gone. One
+  miss is left: an M3 corner spacing between a clock leaf net of the data
+  FIFO and net5738 at (1,409.7, 71.2) um, which the routing check and DRC
+  both report. The marker route placed net5738 beside the held clock wire,
+  and its check does not release clock nets. LVS and the record check failed
+  only on pending rows that nothing failed under any more (the two shorts,
+  and the figures, which this run wrote again with `--record`). Those rows
+  are removed. Flat timing with the engines (`scripts/flat_timing.py`) now
+  passes in both modes at both corners: hold +4.1 ps at FF, and +8.6 ps on
+  paths out of the engines, where it was -9.8 ps (`runs/reset-bypass.rst`).
 * Revision B (early stop in every engine, read-refresh status bit at the top)
   is specified, modelled and patched (`eco/`), and its benches pass on both
   levels. Its ECO stages edit and place the routed revision-A databases
@@ -86,8 +88,9 @@ its revision B rows from runs on revision A's third layout (SIGNOFF FAIL,
   checks that read revision B's synthesis netlist, which the flow had not
   built (`runs/eco-revb.rst`); its third run, on the rebuilt engine, passes too
   (30 checks). The cluster's revision B figures here are of its build on
-  revision A's third-run layout, since on the fourth-run layout its ECO
-  stages have not finished (`runs/reset-domains.rst`). On the third-run layout: 32
+  revision A's third-run layout. On the fifth-run layout its edit ran (84 s)
+  and its touched-net route was stopped in its second round to give the
+  sign-off run the machine (`runs/reset-bypass.rst`). On the third-run layout: 32
   cells added (17 of them repeaters beside the drivers of the edit's wires
   across engine 7, on the crossing rule), 15 spares used, all 82 routed nets
   joined, setup +8.5 ps at SS and hold +0.6 ps at FF; its own checks pass.
@@ -101,15 +104,26 @@ its revision B rows from runs on revision A's third layout (SIGNOFF FAIL,
   LVS), two corner spacings beside the repeaters, and 2.45% IR drop
   (`runs/eco-revb.rst`).
 
-The cluster's last whole run is its fourth (SIGNOFF FAIL, 24 checks pass,
-`runs/reset-domains.rst`); its third is in `runs/cluster-closure.rst`; its first is in `runs/full-pass.rst`.
+The cluster's last whole run is its fifth (SIGNOFF FAIL, 26 checks pass,
+`runs/reset-bypass.rst`); its fourth is in `runs/reset-domains.rst`; its third is in `runs/cluster-closure.rst`; its first is in `runs/full-pass.rst`.
 
 The RTL is frozen at commit 4d0e08a ("Reset the FIFOs' write sides from the
-collector's staged reset"). Since then two changes have gone in, each with
-its reason: the write-pass register in each bank (from the path report), and
+collector's staged reset"). Since then three changes have gone in, each with
+its reason: the write-pass register in each bank (from the path report);
 reset synchronizers that take each domain's pin into the other domain on
 that domain's clock (a pin of one domain changed the other domain's
-handshake outputs between that domain's clock edges).
+handshake outputs between that domain's clock edges); and a test-mode bypass
+that takes both pins (in test mode a pin alone reset only its own domain,
+and a FIFO's read side then gave out words from before the reset again).
+
+The cluster's layout is placed and routed from the RTL before the last of
+these, rebuilt from `rtl/` with `eco/cluster_layout_base.patch` reversed
+(`build/bfd_cluster/1_synth.v`); the hold ECO applies the change as a pin
+move in each synchronizer (`flow/eco_reset_bypass.tcl`), and sign-off holds
+the layout to `build/bfd_cluster/1_synth_rtl.v`, the synthesis of `rtl/` as
+it stands (`runs/reset-bypass.rst`). Once the cluster is laid out again from
+synthesis, the patch comes out of `CLUSTER_BASE_PATCHES` in the Makefile and
+the ECO's change list in `flow/settings/bfd_cluster/eco.tcl` is emptied.
 
 ## Targets and results
 
@@ -122,9 +136,9 @@ Unless a row names a later run, the figures come from the last whole runs.
 | engine revision B sign-off | SIGNOFF PASS, ECO within 1% of cells | SIGNOFF PASS, 29 checks pass; third run, on the twelfth run's engine: SIGNOFF PASS, 30 pass, same figures; setup +11.8 ps at SS, hold +5.1 ps at FF; 0.0044% of cells changed | second and third `signoff run signoff/bfd_engine_eco.toml`, `runs/eco-revb.rst`, `runs/reset-domains.rst` |
 | cluster revision B sign-off | SIGNOFF PASS, ECO within 1% of cells | last whole run (first, earlier layout): SIGNOFF FAIL, 23 checks pass. On revision A's third-run layout, checks without DRC: setup +8.5 ps at SS, hold +0.6 ps at FF, 32 cells added; parasitics and power pass; open: revision A's misses, one short beside the new flip-flops, two corner spacings, IR 2.45% | first `signoff run signoff/bfd_cluster_eco.toml`; `--only` run of this session; `runs/eco-revb.rst` |
 | engine DRC, LVS, IR drop | clean, 1.5% | DRC, LVS and IR pass; 54.43 mW (estimate: typical-only SRAM views) | eleventh whole `signoff run` |
-| cluster clocks | 1.0 ns core, 1.25 ns fabric | extracted final layout: setup +4.7 ps at SS, hold +4.9 ps at FF; flat with the engines, every register clocked: setup +4.7 ps at SS, hold -9.8 ps at FF in both modes (7 endpoints, engines 4 and 5 into channels 5 and 6) | fourth whole `signoff run`, `scripts/flat_timing.py`, `runs/reset-domains.rst` |
-| cluster sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks pass; open: routing (2 shorts, 5 rule violations), LVS (2 shorts), DRC (4 corner spacings), record (figures moved) | fourth whole `signoff run`, `runs/reset-domains.rst` |
-| cluster DRC, LVS, IR drop | clean, 1.5% | DRC: 4 corner-spacing markers (M3.S.6 3, M2.S.6 1) on the 487 of 2,431 windows drawn; LVS: 2 shorts between clock nets of the data FIFO; IR 1.29% on VDD with each engine at its own run's 54.43 mW (estimate: typical-only SRAM views) | fourth whole `signoff run`, `runs/reset-domains.rst` |
+| cluster clocks | 1.0 ns core, 1.25 ns fabric | extracted final layout: setup +5.0 ps at SS, hold +4.9 ps at FF; flat with the engines, every register clocked: setup +5.0 ps at SS, hold +4.1 ps at FF in both modes (+8.6 ps on paths out of the engines) | fifth whole `signoff run`, `scripts/flat_timing.py`, `runs/reset-bypass.rst` |
+| cluster sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks pass; open: routing and DRC (1 M3 corner spacing); LVS and record failed only on pending rows that nothing failed under, since removed | fifth whole `signoff run`, `runs/reset-bypass.rst` |
+| cluster DRC, LVS, IR drop | clean, 1.5% | DRC: 1 corner-spacing marker (M3.S.6) on the 487 of 2,431 windows drawn; LVS: no short or open; IR 1.29% on VDD with each engine at its own run's 54.43 mW (estimate: typical-only SRAM views) | fifth whole `signoff run`, `runs/reset-bypass.rst` |
 | throughput, 64 lanes | 13,000 MB/s at a mean of four iterations | 13,288 MB/s at 4.16 iterations | cluster bench `test=workload` |
 | throughput, revision B | (early stop) | 14,610 MB/s at 4.16 iterations | revision B's cluster bench `test=workload` |
 | engine size | 52,000 cells at most (twice the plan) | 41,207 synthesized (40,703 in the last whole run) | `runs/engine-closure.rst` |
