@@ -195,16 +195,27 @@ $(eval $(call stage,bfd_cluster,5_mark,5_mark.odb,\
     flow/settings/bfd_cluster/design.tcl flow/settings/bfd_cluster/route.tcl flow/settings/bfd_cluster/eco.tcl \
     flow/settings/bfd_cluster/eco_markers.tcl,\
     BLOCK_VIEW=final $(BACKEND_OPENROAD) flow/eco_markers.tcl))
+# The nets of the markers that 5_mark's own last check finds with its routed nets, clock leaf nets included, routed
+# again together once more (flow/eco_markers.tcl on 5_mark): the route of 5_mark releases held signal nets to its
+# later rounds but never a held clock net, and on the fifth layout its last check left one corner spacing between a
+# routed net and a clock leaf net that it held
+$(eval $(call stage,bfd_cluster,5_mark2,5_mark2.odb,\
+    $(CLUSTER)/5_mark.odb flow/eco_markers.tcl flow/eco_route.tcl flow/eco_wire.tcl flow/eco_route_setup.tcl \
+    flow/eco_scratch_route.tcl flow/eco_route_check.tcl flow/droute.tcl $(CLUSTER_VIEWS) \
+    flow/settings/bfd_cluster/design.tcl flow/settings/bfd_cluster/route.tcl flow/settings/bfd_cluster/eco.tcl \
+    flow/settings/bfd_cluster/eco_markers.tcl,\
+    BLOCK_VIEW=final ECO_MARKERS_INPUT=5_mark ECO_MARKERS_STAGE=5_mark2 $(BACKEND_OPENROAD) flow/eco_markers.tcl))
 # The spliced database routed on where markers are, with every net as the router sees it (flow/eco_clean.tcl)
 $(eval $(call stage,bfd_cluster,5_clean,5_clean.odb,\
     $(CLUSTER)/5_hold.odb flow/eco_clean.tcl flow/droute.tcl $(CLUSTER_VIEWS) \
     flow/settings/bfd_cluster/design.tcl flow/settings/bfd_cluster/route.tcl flow/settings/bfd_cluster/eco.tcl,\
     BLOCK_VIEW=final ECO_CLEAN_INPUT=5_hold ECO_CLEAN_STAGE=5_clean $(BACKEND_OPENROAD) flow/eco_clean.tcl))
-# The database that the cluster's final layout is made from: the hold ECO's after its clock markers (5_mark), or
-# with CLUSTER_FINISH_INPUT=5_clean the clean-up route's. On the cluster the clean-up route's first sweep, in a fresh
-# router session, counts a few hundred markers across the die where the route ended with a handful, and each repair
-# iteration over that many markers visits the whole die for an hour or more, so the default leaves it out.
-CLUSTER_FINISH_INPUT ?= 5_mark
+# The database that the cluster's final layout is made from: the hold ECO's after both passes over its markers
+# (5_mark2), or with CLUSTER_FINISH_INPUT=5_clean the clean-up route's. On the cluster the clean-up route's first
+# sweep, in a fresh router session, counts a few hundred markers across the die where the route ended with a handful,
+# and each repair iteration over that many markers visits the whole die for an hour or more, so the default leaves it
+# out.
+CLUSTER_FINISH_INPUT ?= 5_mark2
 .PHONY: cluster-clean
 cluster-clean: $(CLUSTER)/5_clean.odb
 $(eval $(call stage,bfd_cluster,6_final,6_final.gds,\

@@ -1,32 +1,38 @@
-# Held nets in the hold ECO's last markers
+# Held nets in the last markers of a scratch route
+# ECO_MARKERS_INPUT names the stage whose last check is read (the hold ECO, 5_hold, by default), ECO_MARKERS_PLACED
+# the database that its route started from (INPUT.placed by default), and ECO_MARKERS_STAGE the stage written (5_mark
+# by default).
 set level $::env(LEVEL)
+set input [expr {[info exists ::env(ECO_MARKERS_INPUT)] ? $::env(ECO_MARKERS_INPUT) : "5_hold"}]
+set placed_stage [expr {[info exists ::env(ECO_MARKERS_PLACED)] ? $::env(ECO_MARKERS_PLACED) : "$input.placed"}]
+set stage [expr {[info exists ::env(ECO_MARKERS_STAGE)] ? $::env(ECO_MARKERS_STAGE) : "5_mark"}]
 source flow/settings/$level/design.tcl
 source flow/settings/$level/route.tcl
 set out build/$level
 set settings flow/settings/$level/eco_markers.tcl
 source $settings
-read_db $out/5_hold.odb
+read_db $out/$input.odb
 set block [ord::get_db_block]
 
-# The scratch router keeps no corner spacing to held wires, and the hold ECO's route releases held signal nets for
-# a few rounds only and clock nets never, so its last check can leave markers between routed and held nets. Route
-# the nets of those markers again together, clock leaf nets included, in one more scratch route. Take the check of
-# the hold ECO's last round, the newest report written after its placement.
-set placed [file mtime $out/5_hold.placed.odb]
+# The scratch router keeps no corner spacing to held wires, and a route of flow/eco_route.tcl releases held signal
+# nets for a few rounds only and clock nets never, so its last check can leave markers between routed and held nets.
+# Route the nets of those markers again together, clock leaf nets included, in one more scratch route. Take the check
+# of the input's last round, the newest report written after its placement.
+set placed [file mtime $out/$placed_stage.odb]
 set report ""
-foreach candidate [glob -nocomplain $out/5_hold.check*.rpt] {
+foreach candidate [glob -nocomplain $out/$input.check*.rpt] {
     if {[file mtime $candidate] < $placed} continue
     if {$report eq "" || [file mtime $candidate] > [file mtime $report]} {
         set report $candidate
     }
 }
 if {$report eq ""} {
-    error "no check report of the hold ECO's route newer than its placement"
+    error "no check report of the route of $input newer than its placement"
 }
 
-# nets that the hold ECO's last round routed
+# nets that the input's last round routed
 set routed [dict create]
-set file [open $out/5_hold.nets.txt]
+set file [open $out/$input.nets.txt]
 foreach name [split [string trim [read $file]] "\n"] {
     dict set routed $name 1
 }
@@ -38,7 +44,7 @@ proc marker_net {name} {
         set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
     }
     if {$net eq "NULL"} {
-        error "marker net $name is not in 5_hold.odb"
+        error "marker net $name is not in $input.odb"
     }
     return $net
 }
@@ -85,13 +91,13 @@ puts "RESULT last markers: $markers markers of [file tail $report] with routed n
     [expr {[dict size $reroute] - $clock_count}] signal nets to route again"
 
 # Route them in a scratch session with every other net held (flow/eco_route.tcl).
-write_db $out/5_mark.placed.odb
-set file [open $out/5_mark.placed.nets.txt w]
+write_db $out/$stage.placed.odb
+set file [open $out/$stage.placed.nets.txt w]
 puts $file [join [dict keys $reroute] "\n"]
 close $file
 if {[dict size $reroute]} {
-    exec env ECO_ROUTE_INPUT=5_mark.placed ECO_ROUTE_STAGE=5_mark ECO_ROUTE_SETTINGS=$settings \
+    exec env ECO_ROUTE_INPUT=$stage.placed ECO_ROUTE_STAGE=$stage ECO_ROUTE_SETTINGS=$settings \
         openroad -no_init -no_splash -exit -threads $route_threads flow/eco_route.tcl >@ stdout 2>@ stderr
 } else {
-    file copy -force $out/5_mark.placed.odb $out/5_mark.odb
+    file copy -force $out/$stage.placed.odb $out/$stage.odb
 }

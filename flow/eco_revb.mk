@@ -101,9 +101,20 @@ $(eval $(call stage,bfd_cluster_eco,7_edit,7_edit.odb,\
 $(eval $(call stage,bfd_cluster_eco,7_route,7_route.odb,\
     $(CLUSTER_ECO)/7_edit.odb $(ECO_ROUTE_SCRIPTS) $(CLUSTER_ECO_ENGINE) $(CLUSTER_ECO_SETTINGS),\
     $(CLUSTER_ECO_IN_TREE) $(ECO_OPENROAD) flow/eco_route.tcl))
+# The nets of the markers that the touched-net route's last check finds with its routed nets, clock leaf nets
+# included, routed again together in one more scratch route (flow/eco_markers.tcl), as after revision A's hold ECO.
+# It has not been run yet: the final layout is made from the touched-net route (7_route) unless
+# CLUSTER_ECO_FINISH_INPUT=7_mark is given.
+$(eval $(call stage,bfd_cluster_eco,7_mark,7_mark.odb,\
+    $(CLUSTER_ECO)/7_route.odb flow/eco_markers.tcl $(ECO_ROUTE_SCRIPTS) $(CLUSTER_ECO_ENGINE) $(CLUSTER_ECO_SETTINGS) \
+    flow/settings/bfd_cluster_eco/eco_markers.tcl,\
+    ECO_MARKERS_INPUT=7_route ECO_MARKERS_PLACED=7_edit ECO_MARKERS_STAGE=7_mark $(CLUSTER_ECO_IN_TREE) $(ECO_OPENROAD) \
+    flow/eco_markers.tcl))
+CLUSTER_ECO_FINISH_INPUT ?= 7_route
 $(eval $(call stage,bfd_cluster_eco,6_final,6_final.gds,\
-    $(CLUSTER_ECO)/7_route.odb $(ENGINE_ECO)/6_final.gds flow/finish.tcl $(CLUSTER_ECO_ENGINE) $(CLUSTER_ECO_SETTINGS),\
-    FINISH_DATABASE=7_route.odb $(CLUSTER_ECO_IN_TREE) $(ECO_OPENROAD) flow/finish.tcl))
+    $(CLUSTER_ECO)/$(CLUSTER_ECO_FINISH_INPUT).odb $(ENGINE_ECO)/6_final.gds flow/finish.tcl $(CLUSTER_ECO_ENGINE) \
+    $(CLUSTER_ECO_SETTINGS),\
+    FINISH_DATABASE=$(CLUSTER_ECO_FINISH_INPUT).odb $(CLUSTER_ECO_IN_TREE) $(ECO_OPENROAD) flow/finish.tcl))
 $(CLUSTER_ECO)/6_final.odb $(CLUSTER_ECO)/6_final.def $(CLUSTER_ECO)/6_final.v: $(CLUSTER_ECO)/6_final.gds ;
 $(eval $(call stage,bfd_cluster_eco,6_spef,6_final.spef,\
     $(CLUSTER_ECO)/6_final.odb flow/extract.tcl $(CLUSTER_ECO_ENGINE) $(CLUSTER_ECO_SETTINGS),\

@@ -126,4 +126,5 @@ reset-domains              flat timing, hold at FF               4.7      0     
 reset-bypass               hold ECO and 5_mark, extracted        5.0      0        4.9       n/a      n/a   n/a
 reset-bypass               cluster whole sign-off (5th), FAIL    5.0      0        4.9       n/a      1     6,628
 reset-bypass               flat timing, both modes               5.0      0        4.1       n/a      n/a   n/a
+reset-bypass               5_mark2, cluster whole (6th), PASS    5.0      0        4.9       n/a      0     6,628
 ========================== ===================================== ======== ======== ========= ======== ===== ==========

@@ -138,6 +138,52 @@ On the final netlist and layout the scan shift passes (9 chains, 7,053 to
 7,070 flip-flops and 332), the target checks pass (10 of 10), and the
 four-state simulation passes at both levels.
 
-Not run on this layout: revision B's cluster (its edit ran in 84 s; its
-touched-net route was stopped in round 2 to give the sign-off run the
-machine), and the hand-off views.
+Not run on the fifth run's layout: revision B's cluster (its edit ran in
+84 s; its touched-net route was stopped in round 2 to give the sign-off run
+the machine), and the hand-off views.
+
+Second marker pass and sixth whole sign-off run
+-----------------------------------------------
+
+A new stage, ``5_mark2``, runs the marker route again on ``5_mark``'s
+database and reads ``5_mark``'s own last check (``flow/eco_markers.tcl``
+takes the stages to read and write from the environment; its defaults are
+those of ``5_mark``, so ``5_mark``'s stamp was given the script's new
+checksum by hand). The check's one marker with a routed net was the corner
+spacing above, so the pass routed net5738 and the clock leaf net
+``clknet_4_3__leaf_u_data_fifo.entry[6].high_clk`` together, with every
+other net held, in one round (137 s). Its scratch route ended with no
+violation, and its check of the spliced layout around the two nets found no
+held net in a marker with them. The final layout is made from ``5_mark2``.
+
+Extracted, the final layout's own timing is unchanged: setup +5.0 ps at SS,
+hold +4.9 ps at FF in the functional mode.
+
+``signoff run signoff/bfd_cluster.toml -j 10 --record`` on it, after the
+routing and DRC rows were taken out of ``signoff/pending``: **SIGNOFF PASS**,
+29 checks pass, 5 not applicable (frozen, antenna, rebuilt, faults, record),
+in 5,673 s with DRC last. A first start of the run was stopped once its
+routing check had passed and failed only on the pending row that nothing
+failed under any more.
+
+================= ==============================================
+check             sixth run
+================= ==============================================
+setup at SS       +5.0 ps
+hold at FF        +4.9 ps
+routing           pass, no violation
+LVS               pass
+DRC               pass on the 487 windows that the deck drew of 2,431
+IR drop on VDD    1.29% (9.00 mV)
+power             453.19 mW (estimate: typical-only SRAM views)
+record            the 17 figures written equal those of the fifth run
+================= ==============================================
+
+On the sixth run's layout, flat timing (``scripts/flat_timing.py --jobs 2
+--threads 2``) passes every mode and corner with the fifth run's figures
+(setup +5.0 ps at SS; hold +4.1 ps at FF, +8.6 ps out of the engines; shift
+setup +255.9 ps at SS), the scan shift passes (9 chains, 7,053 to 7,070
+flip-flops and 332) and the target checks pass (10 of 10). The hand-off
+views of both engine revisions and of the cluster's revision A were
+collected from the signed-off layouts (``make handoff-engine-a
+handoff-engine-b handoff-cluster-a``, 9 files each).

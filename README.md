@@ -13,18 +13,16 @@ status word per codeword. The target is ASAP7.
 ![routed cluster](doc/images/bfd_cluster_route.png)
 
 The engine's picture is of its signed-off layout (eleventh whole run); the
-cluster's is of the layout of its fifth whole run.
+cluster's is of its signed-off revision A layout (sixth whole run).
 
 The engine is **signed off** in both revisions (SIGNOFF PASS: revision A in
 its eleventh whole run and again in its twelfth, built from an empty folder
 on a new machine with the same figures, revision B in its second and again in its third, on
-that build). The cluster is **not
-signed off** in either revision.
-`signoff/pending` holds every open miss with its figure; the cluster's
-revision A rows come from its fifth whole run (SIGNOFF FAIL, 26 checks
-pass, one corner spacing left), and its revision B rows from runs on
-revision A's third layout (SIGNOFF FAIL, 23 checks pass, and a run without
-DRC). Revision B's cluster has not been built on the fifth layout.
+that build). The cluster is **signed off** in revision A (SIGNOFF PASS,
+29 checks pass, in its sixth whole run) and **not signed off** in
+revision B. `signoff/pending` holds every open miss with its figure; the
+cluster's revision B rows come from runs on revision A's third layout
+(SIGNOFF FAIL, 23 checks pass, and a run without DRC).
 
 * Engine, revision A: a write-pass register in each syndrome bank,
   synthesis that repeats, a wire keep-out along the macros' edges, long
@@ -55,23 +53,20 @@ DRC). Revision B's cluster has not been built on the fifth layout.
   the engines' views. It also applies the test-mode reset change as a pin
   move, and routes its nets, the nets of the route's markers and their clock
   leaf nets alone in a scratch session with every other net held (four
-  rounds, 383 nets). A last stage (`5_mark`) routes the nets of the
-  markers that its check still finds again together (four rounds, 29 nets).
-  The final layout is made from that database; the clean-up route (`make
-  cluster-clean`) is left out by default, as `flow/backend.mk` explains.
-  Its fifth whole sign-off run (SIGNOFF FAIL, 26 checks pass) passes setup
-  (+5.0 ps at SS), hold (+4.9 ps at FF), slew, IR drop (1.29% on VDD),
+  rounds, 383 nets). Two last stages route the nets of the markers that
+  the previous route's check still finds again together, clock leaf nets
+  included: `5_mark` on the hold ECO's check (four rounds, 29 nets) and
+  `5_mark2` on `5_mark`'s (one round, 2 nets), since a route releases only
+  held signal nets to its later rounds. The final layout is made from
+  `5_mark2`; the clean-up route (`make cluster-clean`) is left out by
+  default, as `flow/backend.mk` explains. Its sixth whole sign-off run is
+  SIGNOFF PASS (29 checks pass): setup +5.0 ps at SS, hold +4.9 ps at FF,
+  slew, routing, LVS, DRC on the windows drawn, IR drop (1.29% on VDD),
   crossings, equivalence with the synthesis of `rtl/` as it stands, and the
-  bench, coverage and mutants. The shorts of the fourth run are gone. One
-  miss is left: an M3 corner spacing between a clock leaf net of the data
-  FIFO and net5738 at (1,409.7, 71.2) um, which the routing check and DRC
-  both report. The marker route placed net5738 beside the held clock wire,
-  and its check does not release clock nets. LVS and the record check failed
-  only on pending rows that nothing failed under any more (the two shorts,
-  and the figures, which this run wrote again with `--record`). Those rows
-  are removed. Flat timing with the engines (`scripts/flat_timing.py`) now
-  passes in both modes at both corners: hold +4.1 ps at FF, and +8.6 ps on
-  paths out of the engines, where it was -9.8 ps (`runs/reset-bypass.rst`).
+  bench, coverage and mutants (`runs/reset-bypass.rst`). On that layout flat
+  timing with the engines (`scripts/flat_timing.py`) passes in both modes
+  at both corners (hold +4.1 ps at FF, +8.6 ps on paths out of the
+  engines), and the scan shift (9 chains) and the target checks pass.
 * Revision B (early stop in every engine, read-refresh status bit at the top)
   is specified, modelled and patched (`eco/`), and its benches pass on both
   levels. Its ECO stages edit and place the routed revision-A databases
@@ -104,8 +99,8 @@ DRC). Revision B's cluster has not been built on the fifth layout.
   LVS), two corner spacings beside the repeaters, and 2.45% IR drop
   (`runs/eco-revb.rst`).
 
-The cluster's last whole run is its fifth (SIGNOFF FAIL, 26 checks pass,
-`runs/reset-bypass.rst`); its fourth is in `runs/reset-domains.rst`; its third is in `runs/cluster-closure.rst`; its first is in `runs/full-pass.rst`.
+The cluster's last whole run is its sixth (SIGNOFF PASS, 29 checks pass,
+`runs/reset-bypass.rst`), as is its fifth (SIGNOFF FAIL, 26 checks pass); its fourth is in `runs/reset-domains.rst`; its third is in `runs/cluster-closure.rst`; its first is in `runs/full-pass.rst`.
 
 The RTL is frozen at commit 4d0e08a ("Reset the FIFOs' write sides from the
 collector's staged reset"). Since then three changes have gone in, each with
@@ -136,9 +131,9 @@ Unless a row names a later run, the figures come from the last whole runs.
 | engine revision B sign-off | SIGNOFF PASS, ECO within 1% of cells | SIGNOFF PASS, 29 checks pass; third run, on the twelfth run's engine: SIGNOFF PASS, 30 pass, same figures; setup +11.8 ps at SS, hold +5.1 ps at FF; 0.0044% of cells changed | second and third `signoff run signoff/bfd_engine_eco.toml`, `runs/eco-revb.rst`, `runs/reset-domains.rst` |
 | cluster revision B sign-off | SIGNOFF PASS, ECO within 1% of cells | last whole run (first, earlier layout): SIGNOFF FAIL, 23 checks pass. On revision A's third-run layout, checks without DRC: setup +8.5 ps at SS, hold +0.6 ps at FF, 32 cells added; parasitics and power pass; open: revision A's misses, one short beside the new flip-flops, two corner spacings, IR 2.45% | first `signoff run signoff/bfd_cluster_eco.toml`; `--only` run of this session; `runs/eco-revb.rst` |
 | engine DRC, LVS, IR drop | clean, 1.5% | DRC, LVS and IR pass; 54.43 mW (estimate: typical-only SRAM views) | eleventh whole `signoff run` |
-| cluster clocks | 1.0 ns core, 1.25 ns fabric | extracted final layout: setup +5.0 ps at SS, hold +4.9 ps at FF; flat with the engines, every register clocked: setup +5.0 ps at SS, hold +4.1 ps at FF in both modes (+8.6 ps on paths out of the engines) | fifth whole `signoff run`, `scripts/flat_timing.py`, `runs/reset-bypass.rst` |
-| cluster sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks pass; open: routing and DRC (1 M3 corner spacing); LVS and record failed only on pending rows that nothing failed under, since removed | fifth whole `signoff run`, `runs/reset-bypass.rst` |
-| cluster DRC, LVS, IR drop | clean, 1.5% | DRC: 1 corner-spacing marker (M3.S.6) on the 487 of 2,431 windows drawn; LVS: no short or open; IR 1.29% on VDD with each engine at its own run's 54.43 mW (estimate: typical-only SRAM views) | fifth whole `signoff run`, `runs/reset-bypass.rst` |
+| cluster clocks | 1.0 ns core, 1.25 ns fabric | extracted final layout: setup +5.0 ps at SS, hold +4.9 ps at FF; flat with the engines, every register clocked: setup +5.0 ps at SS, hold +4.1 ps at FF in both modes (+8.6 ps on paths out of the engines) | sixth whole `signoff run`, `scripts/flat_timing.py`, `runs/reset-bypass.rst` |
+| cluster sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, 5 not applicable | sixth whole `signoff run`, `runs/reset-bypass.rst` |
+| cluster DRC, LVS, IR drop | clean, 1.5% | DRC pass on the 487 of 2,431 windows drawn; LVS pass; IR 1.29% on VDD with each engine at its own run's 54.43 mW (estimate: typical-only SRAM views) | sixth whole `signoff run`, `runs/reset-bypass.rst` |
 | throughput, 64 lanes | 13,000 MB/s at a mean of four iterations | 13,288 MB/s at 4.16 iterations | cluster bench `test=workload` |
 | throughput, revision B | (early stop) | 14,610 MB/s at 4.16 iterations | revision B's cluster bench `test=workload` |
 | engine size | 52,000 cells at most (twice the plan) | 41,207 synthesized (40,703 in the last whole run) | `runs/engine-closure.rst` |
