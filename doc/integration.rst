@@ -229,7 +229,8 @@ same firmware runs on both. The interface document gives the exact rules.
 What is open
 ------------
 
-The engine is signed off in both revisions; the cluster is not, in either.
+The engine is signed off in both revisions; the cluster in revision A
+only.
 
 * ``bfd_engine``, revision A: SIGNOFF PASS in its eleventh whole sign-off
   run (setup +50.4 ps at SS, hold +5.2 ps at FF, extracted). The views
@@ -238,24 +239,19 @@ The engine is signed off in both revisions; the cluster is not, in either.
   register in the channel between the channel buffers, and by the wires
   that its clean-up route took up again. ``make handoff-engine-a`` writes
   the views of the signed-off layout.
-* ``bfd_cluster``, revision A: its final layout exists, with views, and
-  its fourth whole sign-off run fails (24 checks pass). Timing (setup +4.7
-  ps at SS, hold +4.9 ps at FF, extracted), slew, IR drop (1.29% on VDD),
-  the reset crossings, port-register skew and the engine's abstract pass.
-  Open: 2 shorts between clock nets of the data FIFO (routing and LVS), 5
-  routing-rule violations (4 of them corner spacings, which DRC also
-  reports), and hold at FF in flat timing with the engines (-9.8 ps from
-  engines 4 and 5's output registers into the scan inputs of channel
-  registers). Views taken from this layout carry those misses; its timing
-  views are written without a driver on the clock pins, as the engine's
-  are.
+* ``bfd_cluster``, revision A: SIGNOFF PASS in its sixth whole sign-off
+  run (setup +5.0 ps at SS, hold +4.9 ps at FF, extracted; IR drop 1.29%
+  on VDD). Flat timing with the engines passes in both modes at both
+  corners (hold +4.1 ps at FF). Its timing views are written without a
+  driver on the clock pins, as the engine's are.
 * Revision B: the ECOs edit, place and route both levels within 0.05% of
   their cells, with every untouched net's wiring kept. On the signed-off
   engine, revision B is signed off (setup +11.8 ps at SS, hold +5.1 ps at
-  FF). The cluster's revision B has a final layout on revision A's
-  third-run layout, and none yet on the fourth-run layout (setup +8.5 ps at SS, hold +0.6 ps at FF, 32 cells
-  added); it has had no whole sign-off run on that layout, and a run
-  without DRC leaves revision A's misses, one short beside the new
-  flip-flops and 2.45% IR drop open.
+  FF). The cluster's revision B, built on revision A's signed-off layout,
+  meets timing (setup +4.7 ps at SS, hold +4.9 ps at FF) and IR drop
+  (1.28%), but its first whole sign-off run on that layout fails on 6
+  corner spacings and a short between a clock leaf wire and a new
+  flip-flop in the collector's span (routing, LVS). Views taken from it
+  carry those misses.
 * Every power, IR and timing figure that involves the SRAMs rests on their
   typical-only views, with a 10% derate in place of slow and fast views.

@@ -29,11 +29,12 @@ signoff-own: engine-backend cluster-backend
 	LEVEL=bfd_cluster BLOCK_VIEW=final DATABASE=6_final.odb $(OPENROAD) flow/check_targets.tcl
 
 # revision B: the ECO stages on the final revision A layouts, their sign-off runs and own checks; the sign-off runs
-# also read revision B's synthesis netlist (size, equivalence and gate simulation)
-signoff-eco-engine: engine-eco-timing engine-eco-views $(ENGINE_ECO)/1_synth.v signoff-engine
+# also read revision B's synthesis netlist (size, equivalence and gate simulation) and its benches (build/revb/tb)
+signoff-eco-engine: engine-eco-timing engine-eco-views $(ENGINE_ECO)/1_synth.v revb-bench signoff-engine
 	signoff run signoff/bfd_engine_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bfd_engine_eco
 
-signoff-eco-cluster: cluster-eco-timing cluster-eco-views $(CLUSTER_ECO)/1_synth.v signoff-cluster signoff-eco-engine
+signoff-eco-cluster: cluster-eco-timing cluster-eco-views $(CLUSTER_ECO)/1_synth.v revb-bench signoff-cluster \
+    signoff-eco-engine
 	signoff run signoff/bfd_cluster_eco.toml -j $(CLUSTER_SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bfd_cluster_eco
 
 signoff-eco-own: eco-checks engine-eco-timing cluster-eco-timing revb-rtl

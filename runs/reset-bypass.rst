@@ -187,3 +187,53 @@ flip-flops and 332) and the target checks pass (10 of 10). The hand-off
 views of both engine revisions and of the cluster's revision A were
 collected from the signed-off layouts (``make handoff-engine-a
 handoff-engine-b handoff-cluster-a``, 9 files each).
+
+Revision B on the sixth run's layout
+------------------------------------
+
+``make cluster-eco-timing cluster-eco-views`` on revision A's signed-off
+layout: the edit added 33 cells (18 of them repeaters) and used 15 spares,
+touching 73 nets (116 s). The touched-net route took three rounds on five
+threads, beside revision A's sign-off run, in 9,075 s: round 1 routed 73
+nets and released one held net from the scratch router's markers, round 2
+(74 nets) was clean in the scratch router, but its check of the spliced
+layout found 15 held nets in markers with its nets, and round 3 (89 nets)
+left 6. Every routed net joins all its pins, and every held net's wiring
+equals the edited database's. Extracted: setup +4.7 ps at SS and hold
++4.9 ps at FF in the functional mode, setup +255.4 ps and hold +5.3 ps in
+shift. Its own checks (grid, clock tree, new flip-flops' leaves and chains),
+the scan shift (9 chains) and the four-state simulation of revision B at
+both levels pass.
+
+``signoff run signoff/bfd_cluster_eco.toml -j 11``, its first whole run on
+this layout: SIGNOFF FAIL.
+
+- Pass: size, structure, design, equivalence, placement, crossings, frozen
+  pins and outline, parasitics, corners, slack, grid, macros, rtl, clocks,
+  constraints, exceptions, sdc, power.
+- Slew and IR drop (1.28% on VDD) pass; they failed only on their pending
+  rows from revision A's third layout, now removed, as is the routing
+  shorts row, under which nothing failed.
+- Routing fails on 7 violations in the collector's span, in the pending
+  row: 6 M3 corner spacings between the route's nets and held nets, and an
+  M2 short between the held clock leaf net
+  ``clknet_1_1__leaf_u_status_fifo.entry[3].low_clk`` and the new
+  flip-flop ``refresh_iterations[0]_reg`` at (1,402.8, 23.3) um, which LVS
+  also finds.
+- Bench, coverage, gate simulation and mutants failed because the run read
+  ``build/revb/tb``, a copy made before the bench gained ``reset_alone``
+  and ``reset_test_mode`` ("unknown test reset_alone"). No make target that
+  the sign-off runs depend on made that copy; ``signoff-eco-engine`` and
+  ``signoff-eco-cluster`` now depend on ``revb-bench``.
+
+Flat timing of revision B on this layout (``scripts/flat_timing.py --jobs 2
+--threads 2`` with revision B's netlists, parasitics and constraints)
+passes every mode and corner: setup +4.7 ps at SS, hold +4.1 ps at FF (+8.6
+ps out of the engines), shift setup +255.4 ps at SS. The hand-off views of
+the cluster's revision B were collected from it (``make
+handoff-cluster-b``, 9 files).
+
+``signoff run signoff/bfd_cluster_eco.toml --only
+bench,coverage,mutants,gatesim -j 4`` on the fresh copy (``make
+revb-bench``), no sign-off being partial: bench 16 of 16, coverage 3 of 3,
+gate simulation 24 of 24 and mutants pass, in 1,750 s.

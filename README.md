@@ -21,8 +21,8 @@ on a new machine with the same figures, revision B in its second and again in it
 that build). The cluster is **signed off** in revision A (SIGNOFF PASS,
 29 checks pass, in its sixth whole run) and **not signed off** in
 revision B. `signoff/pending` holds every open miss with its figure; the
-cluster's revision B rows come from runs on revision A's third layout
-(SIGNOFF FAIL, 23 checks pass, and a run without DRC).
+cluster's revision B rows come from its first whole run on revision A's
+sixth-run layout (SIGNOFF FAIL).
 
 * Engine, revision A: a write-pass register in each syndrome bank,
   synthesis that repeats, a wire keep-out along the macros' edges, long
@@ -82,22 +82,24 @@ cluster's revision B rows come from runs on revision A's third layout
   0.0044% of its cells changed); its first run had failed only the three
   checks that read revision B's synthesis netlist, which the flow had not
   built (`runs/eco-revb.rst`); its third run, on the rebuilt engine, passes too
-  (30 checks). The cluster's revision B figures here are of its build on
-  revision A's third-run layout. On the fifth-run layout its edit ran (84 s)
-  and its touched-net route was stopped in its second round to give the
-  sign-off run the machine (`runs/reset-bypass.rst`). On the third-run layout: 32
-  cells added (17 of them repeaters beside the drivers of the edit's wires
-  across engine 7, on the crossing rule), 15 spares used, all 82 routed nets
-  joined, setup +8.5 ps at SS and hold +0.6 ps at FF; its own checks pass.
-  Its last whole sign-off run is its first, on the earlier layout (SIGNOFF
-  FAIL, 23 checks pass). On the new layout a run of the routing, LVS,
-  parasitics, power, IR, timing and ECO checks, without DRC (no sign-off,
-  being partial), finds the parasitics and power checks passing now that
-  the new flip-flops carry the database's escaped names, and the edit's own
-  slew misses gone (96 pins at SS, all revision A's); open beyond
-  revision A's misses are one short beside the new flip-flops (routing and
-  LVS), two corner spacings beside the repeaters, and 2.45% IR drop
-  (`runs/eco-revb.rst`).
+  (30 checks). The cluster's revision B is built on revision A's
+  signed-off sixth-run layout: 33 cells added (18 of them repeaters), 15
+  spares used, 73 nets touched, routed in three rounds (89 nets, 9,075 s on
+  five threads); all routed nets join their pins, and its own checks, the
+  scan shift and the four-state simulation pass. Its first whole sign-off
+  run on that layout (SIGNOFF FAIL) passes setup (+4.7 ps at SS), hold
+  (+4.9 ps at FF), slew, IR drop (1.28% on VDD), equivalence, crossings and
+  the frozen pins and outline. Open: 6 M3 corner spacings between the
+  touched-net route's nets and held nets, and an M2 short between a held
+  clock leaf wire and a new flip-flop (routing, LVS), all in the collector's
+  span. Its DRC check had not ended when this was written; the DRC row in
+  `signoff/pending` is still the first run's, on an earlier layout. The bench, gate simulation, coverage and mutants failed only
+  because the run read a copy of revision B's bench made before the bench
+  gained its two reset runs; `make signoff` now makes that copy first.
+  A run of those four checks alone (`--only`, no sign-off) on the fresh
+  copy passes them: bench 16 of 16, coverage, gate simulation 24 of 24,
+  and mutants (`runs/reset-bypass.rst`). Flat timing with revision B's
+  engines passes in both modes at both corners (hold +4.1 ps at FF).
 
 The cluster's last whole run is its sixth (SIGNOFF PASS, 29 checks pass,
 `runs/reset-bypass.rst`), as is its fifth (SIGNOFF FAIL, 26 checks pass); its fourth is in `runs/reset-domains.rst`; its third is in `runs/cluster-closure.rst`; its first is in `runs/full-pass.rst`.
@@ -129,7 +131,7 @@ Unless a row names a later run, the figures come from the last whole runs.
 | engine clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 ns | setup +50.4 ps at SS, hold +5.2 ps at FF, extracted | eleventh whole `signoff run`, `runs/engine-closure.rst` |
 | engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, 6 not applicable; twelfth run from an empty build: SIGNOFF PASS, 29 pass, 5 not applicable, same figures | eleventh and twelfth whole `signoff run`, `runs/engine-closure.rst`, `runs/reset-domains.rst` |
 | engine revision B sign-off | SIGNOFF PASS, ECO within 1% of cells | SIGNOFF PASS, 29 checks pass; third run, on the twelfth run's engine: SIGNOFF PASS, 30 pass, same figures; setup +11.8 ps at SS, hold +5.1 ps at FF; 0.0044% of cells changed | second and third `signoff run signoff/bfd_engine_eco.toml`, `runs/eco-revb.rst`, `runs/reset-domains.rst` |
-| cluster revision B sign-off | SIGNOFF PASS, ECO within 1% of cells | last whole run (first, earlier layout): SIGNOFF FAIL, 23 checks pass. On revision A's third-run layout, checks without DRC: setup +8.5 ps at SS, hold +0.6 ps at FF, 32 cells added; parasitics and power pass; open: revision A's misses, one short beside the new flip-flops, two corner spacings, IR 2.45% | first `signoff run signoff/bfd_cluster_eco.toml`; `--only` run of this session; `runs/eco-revb.rst` |
+| cluster revision B sign-off | SIGNOFF PASS, ECO within 1% of cells | SIGNOFF FAIL on revision A's sixth-run layout: setup +4.7 ps at SS, hold +4.9 ps at FF, IR 1.28%; open: 6 corner spacings and 1 short (routing, LVS); DRC not ended at this writing; the bench checks failed on a stale bench copy and pass on a fresh one (`--only` run) | first whole `signoff run signoff/bfd_cluster_eco.toml` on that layout, `runs/reset-bypass.rst` |
 | engine DRC, LVS, IR drop | clean, 1.5% | DRC, LVS and IR pass; 54.43 mW (estimate: typical-only SRAM views) | eleventh whole `signoff run` |
 | cluster clocks | 1.0 ns core, 1.25 ns fabric | extracted final layout: setup +5.0 ps at SS, hold +4.9 ps at FF; flat with the engines, every register clocked: setup +5.0 ps at SS, hold +4.1 ps at FF in both modes (+8.6 ps on paths out of the engines) | sixth whole `signoff run`, `scripts/flat_timing.py`, `runs/reset-bypass.rst` |
 | cluster sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, 5 not applicable | sixth whole `signoff run`, `runs/reset-bypass.rst` |
@@ -192,8 +194,9 @@ Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode) into
 `build/handoff/LEVEL/A/` and `build/handoff/LEVEL/B/`, each with a
 `MANIFEST`. It reads the final layouts as files and stops, naming the target
 that builds them, where one is missing; `doc/integration.rst` describes the
-views. The cluster's views were last collected from its third whole run's
-layout, 9 files for each revision, and carried the misses listed above.
+views. They were last collected from the layouts described above, 9 files
+for each level and revision; the cluster's revision B views carry its
+misses listed above.
 
 The project's own checks:
 
