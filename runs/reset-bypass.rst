@@ -237,3 +237,11 @@ handoff-cluster-b``, 9 files).
 bench,coverage,mutants,gatesim -j 4`` on the fresh copy (``make
 revb-bench``), no sign-off being partial: bench 16 of 16, coverage 3 of 3,
 gate simulation 24 of 24 and mutants pass, in 1,750 s.
+
+The whole run ended in 4,636 s with DRC: the 6 corner spacings of the
+routing check as M3.S.6 markers on the 487 windows drawn, and no other.
+The record check found the figures recorded from the build on revision A's
+third layout moved (wire length 818,680 um against 742,220, ECO cells
+changed 0.098% against 0.052%, exceptions 22 against 21) and power not
+recorded; the run did not use ``--record``, since it fails. Its verdict:
+SIGNOFF FAIL, 21 checks pass.

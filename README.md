@@ -92,8 +92,9 @@ sixth-run layout (SIGNOFF FAIL).
   the frozen pins and outline. Open: 6 M3 corner spacings between the
   touched-net route's nets and held nets, and an M2 short between a held
   clock leaf wire and a new flip-flop (routing, LVS), all in the collector's
-  span. Its DRC check had not ended when this was written; the DRC row in
-  `signoff/pending` is still the first run's, on an earlier layout. The bench, gate simulation, coverage and mutants failed only
+  span; DRC finds the same 6 corner spacings (M3.S.6), and the record check
+  finds the figures of the earlier build moved (wire length, cells changed,
+  exceptions). The bench, gate simulation, coverage and mutants failed only
   because the run read a copy of revision B's bench made before the bench
   gained its two reset runs; `make signoff` now makes that copy first.
   A run of those four checks alone (`--only`, no sign-off) on the fresh
@@ -131,7 +132,7 @@ Unless a row names a later run, the figures come from the last whole runs.
 | engine clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 ns | setup +50.4 ps at SS, hold +5.2 ps at FF, extracted | eleventh whole `signoff run`, `runs/engine-closure.rst` |
 | engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, 6 not applicable; twelfth run from an empty build: SIGNOFF PASS, 29 pass, 5 not applicable, same figures | eleventh and twelfth whole `signoff run`, `runs/engine-closure.rst`, `runs/reset-domains.rst` |
 | engine revision B sign-off | SIGNOFF PASS, ECO within 1% of cells | SIGNOFF PASS, 29 checks pass; third run, on the twelfth run's engine: SIGNOFF PASS, 30 pass, same figures; setup +11.8 ps at SS, hold +5.1 ps at FF; 0.0044% of cells changed | second and third `signoff run signoff/bfd_engine_eco.toml`, `runs/eco-revb.rst`, `runs/reset-domains.rst` |
-| cluster revision B sign-off | SIGNOFF PASS, ECO within 1% of cells | SIGNOFF FAIL on revision A's sixth-run layout: setup +4.7 ps at SS, hold +4.9 ps at FF, IR 1.28%; open: 6 corner spacings and 1 short (routing, LVS); DRC not ended at this writing; the bench checks failed on a stale bench copy and pass on a fresh one (`--only` run) | first whole `signoff run signoff/bfd_cluster_eco.toml` on that layout, `runs/reset-bypass.rst` |
+| cluster revision B sign-off | SIGNOFF PASS, ECO within 1% of cells | SIGNOFF FAIL on revision A's sixth-run layout: setup +4.7 ps at SS, hold +4.9 ps at FF, IR 1.28%; open: 6 corner spacings and 1 short (routing, LVS), the same 6 in DRC, record figures moved; the bench checks failed on a stale bench copy and pass on a fresh one (`--only` run) | first whole `signoff run signoff/bfd_cluster_eco.toml` on that layout, `runs/reset-bypass.rst` |
 | engine DRC, LVS, IR drop | clean, 1.5% | DRC, LVS and IR pass; 54.43 mW (estimate: typical-only SRAM views) | eleventh whole `signoff run` |
 | cluster clocks | 1.0 ns core, 1.25 ns fabric | extracted final layout: setup +5.0 ps at SS, hold +4.9 ps at FF; flat with the engines, every register clocked: setup +5.0 ps at SS, hold +4.1 ps at FF in both modes (+8.6 ps on paths out of the engines) | sixth whole `signoff run`, `scripts/flat_timing.py`, `runs/reset-bypass.rst` |
 | cluster sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, 5 not applicable | sixth whole `signoff run`, `runs/reset-bypass.rst` |
