@@ -16,7 +16,8 @@ set block [ord::get_db_block]
 
 # The scratch router keeps no corner spacing to held wires, and a route of flow/eco_route.tcl releases held signal
 # nets for a few rounds only and clock nets never, so its last check can leave markers between routed and held nets.
-# Route the nets of those markers again together, clock leaf nets included, in one more scratch route. Take the check
+# Route the nets of those markers again together, clock leaf nets included, in one more scratch route; a held net
+# across a new or moved cell is routed again round it. Take the check
 # of the input's last round, the newest report written after its placement.
 set placed [file mtime $out/$placed_stage.odb]
 set report ""
@@ -49,6 +50,17 @@ proc marker_net {name} {
     return $net
 }
 
+proc marker_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+        error "marker cell $name is not in the input database"
+    }
+    return $inst
+}
+
 proc held_clock_net {net} {
     foreach pattern $::held_clock_nets {
         if {[string match $pattern [$net getName]]} {
@@ -67,7 +79,21 @@ foreach line [split [read $file] "\n"] {
     set clocks {}
     set signals {}
     set shared 0
+    set cell 0
     foreach source [split [string trim $sources]] {
+        # A cell with a pin on a routed net (a new or moved cell) shares the marker with the net over it, as a short
+        # of a held wire across a new cell does.
+        if {[string match inst:* $source]} {
+            set inst [marker_inst [string range $source 5 end]]
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [dict exists $routed [$net getName]]} {
+                    set shared 1
+                    set cell 1
+                }
+            }
+            continue
+        }
         if {![string match net:* $source]} continue
         set net [marker_net [string range $source 4 end]]
         if {[dict exists $routed [$net getName]]} {
@@ -79,7 +105,7 @@ foreach line [split [read $file] "\n"] {
             lappend signals $net
         }
     }
-    if {!$shared || [llength $clocks] + [llength $signals] < 2} continue
+    if {!$shared || [llength $clocks] + [llength $signals] + $cell < 2} continue
     incr markers
     foreach net [concat $clocks $signals] {
         dict set reroute [$net getName] [$net getSigType]

@@ -102,15 +102,22 @@ $(eval $(call stage,bfd_cluster_eco,7_route,7_route.odb,\
     $(CLUSTER_ECO)/7_edit.odb $(ECO_ROUTE_SCRIPTS) $(CLUSTER_ECO_ENGINE) $(CLUSTER_ECO_SETTINGS),\
     $(CLUSTER_ECO_IN_TREE) $(ECO_OPENROAD) flow/eco_route.tcl))
 # The nets of the markers that the touched-net route's last check finds with its routed nets, clock leaf nets
-# included, routed again together in one more scratch route (flow/eco_markers.tcl), as after revision A's hold ECO.
-# It has not been run yet: the final layout is made from the touched-net route (7_route) unless
-# CLUSTER_ECO_FINISH_INPUT=7_mark is given.
+# included, and held nets across a new cell, routed again together in one more scratch route (flow/eco_markers.tcl),
+# as after revision A's hold ECO.
 $(eval $(call stage,bfd_cluster_eco,7_mark,7_mark.odb,\
     $(CLUSTER_ECO)/7_route.odb flow/eco_markers.tcl $(ECO_ROUTE_SCRIPTS) $(CLUSTER_ECO_ENGINE) $(CLUSTER_ECO_SETTINGS) \
     flow/settings/bfd_cluster_eco/eco_markers.tcl,\
     ECO_MARKERS_INPUT=7_route ECO_MARKERS_PLACED=7_edit ECO_MARKERS_STAGE=7_mark $(CLUSTER_ECO_IN_TREE) $(ECO_OPENROAD) \
     flow/eco_markers.tcl))
-CLUSTER_ECO_FINISH_INPUT ?= 7_route
+# The nets of the markers that 7_mark's own last check finds with its routed nets routed again together once more
+# (flow/eco_markers.tcl on 7_mark), as 5_mark2 does for revision A: 7_mark's route releases held signal nets to its
+# later rounds but never a held clock net, and its last check left one corner spacing between a routed net and a
+# clock leaf net that it held. The final layout is made from it.
+$(eval $(call stage,bfd_cluster_eco,7_mark2,7_mark2.odb,\
+    $(CLUSTER_ECO)/7_mark.odb flow/eco_markers.tcl $(ECO_ROUTE_SCRIPTS) $(CLUSTER_ECO_ENGINE) $(CLUSTER_ECO_SETTINGS) \
+    flow/settings/bfd_cluster_eco/eco_markers.tcl,\
+    ECO_MARKERS_INPUT=7_mark ECO_MARKERS_STAGE=7_mark2 $(CLUSTER_ECO_IN_TREE) $(ECO_OPENROAD) flow/eco_markers.tcl))
+CLUSTER_ECO_FINISH_INPUT ?= 7_mark2
 $(eval $(call stage,bfd_cluster_eco,6_final,6_final.gds,\
     $(CLUSTER_ECO)/$(CLUSTER_ECO_FINISH_INPUT).odb $(ENGINE_ECO)/6_final.gds flow/finish.tcl $(CLUSTER_ECO_ENGINE) \
     $(CLUSTER_ECO_SETTINGS),\

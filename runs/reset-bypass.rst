@@ -245,3 +245,35 @@ third layout moved (wire length 818,680 um against 742,220, ECO cells
 changed 0.098% against 0.052%, exceptions 22 against 21) and power not
 recorded; the run did not use ``--record``, since it fails. Its verdict:
 SIGNOFF FAIL, 21 checks pass.
+
+Revision B: two marker passes on the touched-net route
+------------------------------------------------------
+
+The route of the markers (``flow/eco_markers.tcl``) now also takes a marker
+between a held net and a cell with a pin on a routed net, a new or moved
+cell, and routes that net again round the cell. Revision A's inputs to
+``5_mark`` and ``5_mark2`` (``5_hold.check4.rpt``, ``5_mark.check4.rpt``)
+hold no marker with a cell, so their stages would write the same
+databases; their stamps were given the script's new checksum by hand.
+
+``7_mark`` (``make build/bfd_cluster_eco/7_mark.odb``, twelve threads) read
+``7_route.check3.rpt``: 7 markers with routed nets or their cells, 1 clock
+leaf net (``clknet_1_1__leaf_u_status_fifo.entry[3].low_clk``, across the
+new ``refresh_iterations[0]_reg``) and 10 signal nets to route again. Round
+1 (11 nets) was clean in the scratch router, and its check of the spliced
+layout found 5 held nets in corner spacings with the long net
+``u_data_fifo._5337_``; round 2 (16 nets) left 2; round 3 (18 nets) left
+none, in 1,510 s. Its last check still held one corner spacing between the
+routed net5706 and the clock leaf net
+``clknet_4_5__leaf_clknet_registers_east``, at (1,394.6, 36.4) um, since the
+route never releases a held clock net.
+
+``7_mark2`` (``flow/eco_markers.tcl`` on ``7_mark``, as ``5_mark2`` on
+revision A) routed those two nets together in one round, in 315 s, and its
+check found no held net in a marker with them. Every routed net joins all
+its pins, and every held net's wiring equals the database's before each
+pass. The final layout is now made from ``7_mark2``.
+
+Extracted (``make cluster-eco-timing cluster-eco-views``), its own timing
+is that of the touched-net route: setup +4.7 ps at SS and hold +4.9 ps at FF
+in the functional mode, setup +255.4 ps and hold +5.3 ps in shift.
