@@ -229,8 +229,7 @@ same firmware runs on both. The interface document gives the exact rules.
 What is open
 ------------
 
-The engine is signed off in both revisions; the cluster in revision A
-only.
+Both levels are signed off in both revisions; no sign-off check is open.
 
 * ``bfd_engine``, revision A: SIGNOFF PASS in its eleventh whole sign-off
   run (setup +50.4 ps at SS, hold +5.2 ps at FF, extracted). The views
@@ -244,14 +243,13 @@ only.
   on VDD). Flat timing with the engines passes in both modes at both
   corners (hold +4.1 ps at FF). Its timing views are written without a
   driver on the clock pins, as the engine's are.
-* Revision B: the ECOs edit, place and route both levels within 0.05% of
+* Revision B: the ECOs edit, place and route both levels within 0.1% of
   their cells, with every untouched net's wiring kept. On the signed-off
   engine, revision B is signed off (setup +11.8 ps at SS, hold +5.1 ps at
   FF). The cluster's revision B, built on revision A's signed-off layout,
-  meets timing (setup +4.7 ps at SS, hold +4.9 ps at FF) and IR drop
-  (1.28%), but its first whole sign-off run on that layout fails on 6
-  corner spacings and a short between a clock leaf wire and a new
-  flip-flop in the collector's span (routing, LVS). Views taken from it
-  carry those misses.
+  is signed off in its second whole sign-off run on that layout (setup
+  +4.7 ps at SS, hold +4.9 ps at FF, extracted; IR drop 1.28% on VDD), and
+  flat timing with revision B's engines passes in both modes at both
+  corners (hold +4.1 ps at FF).
 * Every power, IR and timing figure that involves the SRAMs rests on their
   typical-only views, with a 10% derate in place of slow and fast views.

@@ -127,4 +127,6 @@ reset-bypass               hold ECO and 5_mark, extracted        5.0      0     
 reset-bypass               cluster whole sign-off (5th), FAIL    5.0      0        4.9       n/a      1     6,628
 reset-bypass               flat timing, both modes               5.0      0        4.1       n/a      n/a   n/a
 reset-bypass               5_mark2, cluster whole (6th), PASS    5.0      0        4.9       n/a      0     6,628
+reset-bypass               rev. B 7_route, whole (1st), FAIL     4.7      0        4.9       n/a      7     n/a
+reset-bypass               rev. B 7_mark2, whole (2nd), PASS     4.7      0        4.9       n/a      0     6,635
 ========================== ===================================== ======== ======== ========= ======== ===== ==========

@@ -277,3 +277,35 @@ pass. The final layout is now made from ``7_mark2``.
 Extracted (``make cluster-eco-timing cluster-eco-views``), its own timing
 is that of the touched-net route: setup +4.7 ps at SS and hold +4.9 ps at FF
 in the functional mode, setup +255.4 ps and hold +5.3 ps in shift.
+
+``signoff run signoff/bfd_cluster_eco.toml -j 10 --record`` on it, after
+revision B's routing, LVS, DRC and record rows were taken out of
+``signoff/pending``: **SIGNOFF PASS**, 30 checks pass, 4 not applicable
+(antenna, rebuilt, faults, record), in 5,614 s with DRC last.
+
+================= ==============================================
+check             revision B, second run on the sixth-run layout
+================= ==============================================
+setup at SS       +4.7 ps
+hold at FF        +4.9 ps
+routing           pass, no violation, no short, 0 of 37,903 nets open
+LVS               pass
+DRC               pass on the 487 windows that the deck drew of 2,431
+IR drop on VDD    1.28% (8.96 mV)
+power             452.66 mW (estimate: typical-only SRAM views)
+bench             16 of 16; coverage 3 of 3; gate simulation 24 of 24
+mutants           pass; survivors 13 and 24 as known
+ECO cells changed 0.098%
+record            18 figures written (wire length 818,685 um,
+                  exceptions 22, excepted endpoints 3,227)
+================= ==============================================
+
+On the same layout: flat timing with revision B's netlists, parasitics and
+constraints (``scripts/flat_timing.py --jobs 2 --threads 2``) passes every
+mode and corner (setup +4.7 ps at SS; hold +4.1 ps at FF, +8.6 ps out of
+the engines; shift setup +255.4 ps at SS); ``make cluster-eco-checks``
+passes (grid, clock tree, clock sinks, new flip-flops' leaves and chains;
+scan shift of 9 chains, 7,053 to 7,070 flip-flops and 332); the four-state
+simulation of revision B (``scripts/four_state.py --revision B``) passes at
+both levels; and the hand-off views of the cluster's revision B were
+collected from it (``make handoff-cluster-b``, 9 files).

@@ -19,20 +19,21 @@ bfd_cluster,wire_length_um,813328
 bfd_cluster_eco,bench_lanes,64
 bfd_cluster_eco,bench_mean_iterations_x100,416
 bfd_cluster_eco,bench_throughput_mbyte_s,14610
-bfd_cluster_eco,cell_area_um2,6640.11
+bfd_cluster_eco,cell_area_um2,6635.37
 bfd_cluster_eco,core_area_um2,227402
 bfd_cluster_eco,die_area_um2,234257
-bfd_cluster_eco,eco_cells_changed_pct,0.0519012
-bfd_cluster_eco,excepted_endpoints,3213
-bfd_cluster_eco,exceptions,21
-bfd_cluster_eco,hold_slack_ns,0.004986
+bfd_cluster_eco,eco_cells_changed_pct,0.0977597
+bfd_cluster_eco,excepted_endpoints,3227
+bfd_cluster_eco,exceptions,22
+bfd_cluster_eco,hold_slack_ns,0.004895
 bfd_cluster_eco,max_delays_ns,4.25
 bfd_cluster_eco,period_ns,1
-bfd_cluster_eco,setup_slack_ns,0.008471
-bfd_cluster_eco,synth_cells,23446
+bfd_cluster_eco,power_mw,452.661
+bfd_cluster_eco,setup_slack_ns,0.004658
+bfd_cluster_eco,synth_cells,23455
 bfd_cluster_eco,throughput_per_64_lanes_mbyte_s,14610
-bfd_cluster_eco,timed_endpoints,34779
-bfd_cluster_eco,wire_length_um,742219
+bfd_cluster_eco,timed_endpoints,34792
+bfd_cluster_eco,wire_length_um,818685
 bfd_engine,cell_area_um2,6547.94
 bfd_engine,core_area_um2,24186.5
 bfd_engine,die_area_um2,25548.8

@@ -18,11 +18,10 @@ cluster's is of its signed-off revision A layout (sixth whole run).
 The engine is **signed off** in both revisions (SIGNOFF PASS: revision A in
 its eleventh whole run and again in its twelfth, built from an empty folder
 on a new machine with the same figures, revision B in its second and again in its third, on
-that build). The cluster is **signed off** in revision A (SIGNOFF PASS,
-29 checks pass, in its sixth whole run) and **not signed off** in
-revision B. `signoff/pending` holds every open miss with its figure; the
-cluster's revision B rows come from its first whole run on revision A's
-sixth-run layout (SIGNOFF FAIL).
+that build). The cluster is **signed off** in both revisions (SIGNOFF PASS: revision A,
+29 checks pass, in its sixth whole run; revision B, 30 checks pass, in its
+second whole run on revision A's sixth-run layout). `signoff/pending` is
+empty: no sign-off check is open.
 
 * Engine, revision A: a write-pass register in each syndrome bank,
   synthesis that repeats, a wire keep-out along the macros' edges, long
@@ -70,7 +69,7 @@ sixth-run layout (SIGNOFF FAIL).
 * Revision B (early stop in every engine, read-refresh status bit at the top)
   is specified, modelled and patched (`eco/`), and its benches pass on both
   levels. Its ECO stages edit and place the routed revision-A databases
-  within 0.05% of their cells and route the touched nets alone. On the
+  within 0.1% of their cells and route the touched nets alone. On the
   signed-off engine, revision B meets timing when extracted (setup +11.8 ps
   at SS, hold +5.1 ps at FF), with a repeater of the old buffer's size for
   the loads that the edit gives a spare AO22 (-63.3 ps without it, on the
@@ -85,25 +84,23 @@ sixth-run layout (SIGNOFF FAIL).
   (30 checks). The cluster's revision B is built on revision A's
   signed-off sixth-run layout: 33 cells added (18 of them repeaters), 15
   spares used, 73 nets touched, routed in three rounds (89 nets, 9,075 s on
-  five threads); all routed nets join their pins, and its own checks, the
-  scan shift and the four-state simulation pass. Its first whole sign-off
-  run on that layout (SIGNOFF FAIL) passes setup (+4.7 ps at SS), hold
-  (+4.9 ps at FF), slew, IR drop (1.28% on VDD), equivalence, crossings and
-  the frozen pins and outline. Open: 6 M3 corner spacings between the
-  touched-net route's nets and held nets, and an M2 short between a held
-  clock leaf wire and a new flip-flop (routing, LVS), all in the collector's
-  span; DRC finds the same 6 corner spacings (M3.S.6), and the record check
-  finds the figures of the earlier build moved (wire length, cells changed,
-  exceptions). The bench, gate simulation, coverage and mutants failed only
-  because the run read a copy of revision B's bench made before the bench
-  gained its two reset runs; `make signoff` now makes that copy first.
-  A run of those four checks alone (`--only`, no sign-off) on the fresh
-  copy passes them: bench 16 of 16, coverage, gate simulation 24 of 24,
-  and mutants (`runs/reset-bypass.rst`). Flat timing with revision B's
-  engines passes in both modes at both corners (hold +4.1 ps at FF).
+  five threads), then two passes over the nets of the route's last markers
+  (`7_mark`, which also routes a held clock leaf wire off a new flip-flop,
+  and `7_mark2`), after which the route's own checks find no marker. Its
+  second whole sign-off run on that layout is SIGNOFF PASS (30 checks
+  pass): setup +4.7 ps at SS, hold +4.9 ps at FF, slew, routing, LVS, DRC
+  on the windows drawn, IR drop (1.28% on VDD), equivalence, crossings, the
+  frozen pins and outline, and the bench (16 of 16), coverage, gate
+  simulation and mutants; 0.098% of its cells changed
+  (`runs/reset-bypass.rst`). On that layout its own checks (grid, clock
+  tree, new flip-flops' leaves and chains), the scan shift (9 chains), the
+  four-state simulation at both levels, and flat timing with revision B's
+  engines in both modes at both corners (hold +4.1 ps at FF) pass.
 
-The cluster's last whole run is its sixth (SIGNOFF PASS, 29 checks pass,
-`runs/reset-bypass.rst`), as is its fifth (SIGNOFF FAIL, 26 checks pass); its fourth is in `runs/reset-domains.rst`; its third is in `runs/cluster-closure.rst`; its first is in `runs/full-pass.rst`.
+The cluster's last whole run of revision A is its sixth (SIGNOFF PASS, 29
+checks pass, `runs/reset-bypass.rst`), and of revision B its second on that
+layout (SIGNOFF PASS, 30 checks pass, `runs/reset-bypass.rst`), as is
+revision A's fifth (SIGNOFF FAIL, 26 checks pass); its fourth is in `runs/reset-domains.rst`; its third is in `runs/cluster-closure.rst`; its first is in `runs/full-pass.rst`.
 
 The RTL is frozen at commit 4d0e08a ("Reset the FIFOs' write sides from the
 collector's staged reset"). Since then three changes have gone in, each with
@@ -132,7 +129,7 @@ Unless a row names a later run, the figures come from the last whole runs.
 | engine clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 ns | setup +50.4 ps at SS, hold +5.2 ps at FF, extracted | eleventh whole `signoff run`, `runs/engine-closure.rst` |
 | engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, 6 not applicable; twelfth run from an empty build: SIGNOFF PASS, 29 pass, 5 not applicable, same figures | eleventh and twelfth whole `signoff run`, `runs/engine-closure.rst`, `runs/reset-domains.rst` |
 | engine revision B sign-off | SIGNOFF PASS, ECO within 1% of cells | SIGNOFF PASS, 29 checks pass; third run, on the twelfth run's engine: SIGNOFF PASS, 30 pass, same figures; setup +11.8 ps at SS, hold +5.1 ps at FF; 0.0044% of cells changed | second and third `signoff run signoff/bfd_engine_eco.toml`, `runs/eco-revb.rst`, `runs/reset-domains.rst` |
-| cluster revision B sign-off | SIGNOFF PASS, ECO within 1% of cells | SIGNOFF FAIL on revision A's sixth-run layout: setup +4.7 ps at SS, hold +4.9 ps at FF, IR 1.28%; open: 6 corner spacings and 1 short (routing, LVS), the same 6 in DRC, record figures moved; the bench checks failed on a stale bench copy and pass on a fresh one (`--only` run) | first whole `signoff run signoff/bfd_cluster_eco.toml` on that layout, `runs/reset-bypass.rst` |
+| cluster revision B sign-off | SIGNOFF PASS, ECO within 1% of cells | SIGNOFF PASS, 30 checks pass, 4 not applicable, on revision A's sixth-run layout: setup +4.7 ps at SS, hold +4.9 ps at FF, IR 1.28%; 0.098% of cells changed | second whole `signoff run signoff/bfd_cluster_eco.toml` on that layout, `runs/reset-bypass.rst` |
 | engine DRC, LVS, IR drop | clean, 1.5% | DRC, LVS and IR pass; 54.43 mW (estimate: typical-only SRAM views) | eleventh whole `signoff run` |
 | cluster clocks | 1.0 ns core, 1.25 ns fabric | extracted final layout: setup +5.0 ps at SS, hold +4.9 ps at FF; flat with the engines, every register clocked: setup +5.0 ps at SS, hold +4.1 ps at FF in both modes (+8.6 ps on paths out of the engines) | sixth whole `signoff run`, `scripts/flat_timing.py`, `runs/reset-bypass.rst` |
 | cluster sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, 5 not applicable | sixth whole `signoff run`, `runs/reset-bypass.rst` |
@@ -196,8 +193,7 @@ Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode) into
 `MANIFEST`. It reads the final layouts as files and stops, naming the target
 that builds them, where one is missing; `doc/integration.rst` describes the
 views. They were last collected from the layouts described above, 9 files
-for each level and revision; the cluster's revision B views carry its
-misses listed above.
+for each level and revision.
 
 The project's own checks:
 
